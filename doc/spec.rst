@@ -1,0 +1,447 @@
+Loupe-AWB specification
+=======================
+
+Loupe-AWB is the multi-illuminant white-balance map engine of the image
+signal processor. It takes demosaiced RGB pixels one per cycle, estimates for
+every pixel how much of each of ``K`` illuminants lights it, smooths those
+weights with an edge-aware recursive filter in two directions, and applies the
+weighted blend of ``K`` colour matrices to the pixel. The block is one flat
+hardened macro, ``loupe_awb``, in ASAP7 at 850 MHz (SS, 0.63 V, 100 C).
+
+This document is the plan and the specification. It defines every unit's
+arithmetic exactly enough for the bit-exact reference model in ``model/``,
+and the pipeline, memories, resets, floorplan and clocking. Ports and
+registers are tabulated in the interface specification
+(``doc/interface.rst``).
+
+Sizes and names
+---------------
+
+=========================  ==============================================
+Item                       Value
+=========================  ==============================================
+Top module and level       ``loupe_awb``, one flat level
+Illuminants                ``K`` = 3 by default, legal 2 to 4, never
+                           overridden from outside the RTL
+Core clock                 ``clk``, 850 MHz, 1176 ps
+AXI4-Lite clock            ``axi_clk``, 425 MHz, 2352 ps, divided by two
+                           from ``clk`` outside the block
+Modes                      ``func``, ``shift`` (scan shift, both clocks at
+                           10 ns)
+Resets                     ``rst_n`` (``clk``), ``axi_rst_n``
+                           (``axi_clk``), both active low
+Stripe width               ``W_MIN`` = 16 to 2048 pixels
+Latency                    31 cycles, fixed
+Grid SRAMs                 2 x ``fakeram7_256x32``
+Line SRAMs                 4 x ``fakeram_256x64`` (8 at ``K`` = 4)
+=========================  ==============================================
+
+Data flow
+---------
+
+Pixels move west to east through one pipeline that advances on a single
+enable, ``adv``. Each stage register group carries a valid bit. A stage with
+no pixel carries a bubble, and every piece of recursive state holds its value
+over bubbles. Every pipeline register group is clocked through its own clock
+gate (``loupe_icg``), enabled by ``adv`` and the valid bit of the pixel that
+enters it. The valid bits themselves are clocked by ``adv`` alone.
+
+=====================  ===============  ======  ==========================
+Unit                   Instance         Stages  Edges after acceptance 
+=====================  ===============  ======  ==========================
+input skid             ``u_in``         1       0
+chroma front end       ``u_front``      4       1 to 4
+tile interpolator      ``u_tile``       4       5 to 8
+weight unit            ``u_weight``     9       9 to 17
+horizontal smoother    ``u_smooth_h``   2       18, 19
+vertical smoother      ``u_smooth_v``   3       20 to 22
+gain unit              ``u_gain``       7       23 to 29
+output skid            ``u_out``        1       30
+=====================  ===============  ======  ==========================
+
+The table gives the edge, counted from the acceptance edge *t* (the edge
+at which ``pix_in_valid`` and ``pix_in_ready`` are both high), at which each
+unit's registers take the pixel. The output register of ``u_out`` takes it at
+*t* + 30, and it leaves the block at the output transfer at *t* + 31. The
+latency is therefore 31 cycles, counted from the input transfer to the output
+transfer with ``pix_in_valid`` and ``pix_out_ready`` held high. The limit is
+32.
+
+The input RGB, SOF and EOL flags travel beside the pipeline in the delay line
+``u_delay``, from the output of ``u_in`` to the gain unit, on the same enable.
+
+Pixel position
+~~~~~~~~~~~~~~
+
+``u_in`` gives every pixel a position (*x*, *y*) as it leaves the skid
+buffer. A pixel with ``sof`` set is at (0, 0). The pixel after one with
+``eol`` set is at (0, *y* + 1). Any other pixel is at (*x* + 1, *y*). After
+reset the next pixel is at (0, 0) even without ``sof``. *x* saturates at 2047
+and *y* at 4095. Rows of one frame must have the same width, else the output
+is unspecified. Widths may change from frame to frame.
+
+Two error bits are set in STATUS, and stay set until written with 1:
+
+* ``err_narrow``: a pixel with ``eol`` at *x* < ``W_MIN`` - 1.
+* ``err_wide``: a pixel that would be at *x* = 2048.
+
+After either error the output is unspecified until the next frame start, but
+the block keeps its pixel rate and never stops accepting input.
+
+Chroma front end (``u_front``)
+------------------------------
+
+From the input R, G and B (12-bit unsigned) the front end forms the guide
+luma and two log-chroma values.
+
+Guide::
+
+    Y = (77*R + 150*G + 29*B + 128) >> 8                      (12 bit)
+
+Base-2 logarithm of a channel value *c* in Q4.7, where *c* = 0 is taken as
+1::
+
+    n    = index of the leading one of c                      (0 to 11)
+    f    = ((c << (11 - n)) - 2048) >> 4                      (7 bit)
+    corr = (f * (128 - f) * 11) >> 12                         (0 to 11)
+    L(c) = 128*n + f + corr                                   (0 to 1535)
+
+The correction term approximates log2(1 + f/128) - f/128 to within 0.7% of
+a step. Chroma, signed 10 bit, with ``>>>`` an arithmetic shift::
+
+    u = sat10((L(G) - L(R)) >>> 1)
+    v = sat10((L(G) - L(B)) >>> 1)
+
+``sat10`` clamps to -512 to 511. One step of *u* or *v* is 1/64 of an octave.
+
+Tile interpolator (``u_tile``)
+------------------------------
+
+The firmware loads one chromaticity estimate per tile: *u* and *v* (signed
+10 bit) and a confidence *c* (unsigned 8 bit). The grid has up to 16 x 16
+tiles, each a power of two from 8 to 128 pixels wide and high. The estimate
+of tile (*i*, *j*) is taken at the tile's top-left pixel, and every pixel is
+interpolated bilinearly from the four tiles whose top-left corners surround
+it, clamped at the right and bottom of the grid.
+
+GEOMETRY gives ``cols_m1``, ``rows_m1``, ``tw_sel`` and ``th_sel``::
+
+    sw  = 3 + min(tw_sel, 4)           sh  = 3 + min(th_sel, 4)
+    tx  = min(x >> sw, cols_m1)        ty  = min(y >> sh, rows_m1)
+    tx1 = min(tx + 1, cols_m1)         ty1 = min(ty + 1, rows_m1)
+    ax  = (x mod 2^sw) << (7 - sw)     ay  = (y mod 2^sh) << (7 - sh)
+
+For each field *E* of the estimate (signed for *u* and *v*, unsigned for
+*c*), with ``E[ty][tx]`` the word at grid address 16*ty + tx::
+
+    top = E[ty][tx]  * (128 - ax) + E[ty][tx1]  * ax
+    bot = E[ty1][tx] * (128 - ax) + E[ty1][tx1] * ax
+    Et  = (top * (128 - ay) + bot * ay + 8192) >>> 14
+
+The results *ut*, *vt* and *ct* keep the widths of their fields. Until the
+first grid swap after ``rst_n`` the interpolator outputs *ut* = *vt* = *ct* =
+0 and reads no SRAM.
+
+Grid memory and window
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is double buffered in ``u_grid_ram0`` and ``u_grid_ram1``, one word
+per tile: *u* in bits 9:0, *v* in bits 19:10, *c* in bits 27:20, bits 31:28
+unused. The active bank is read only by the interpolator. AXI writes to the
+GRID window go to the other bank. The interpolator keeps every estimate it
+needs in registers beside it, and uses at most one read per cycle:
+
+* the window of the current row: tile columns *tx* and *tx1* and the next
+  column, each for rows *ty* and *ty1* (6 words);
+* the start window of the next row, tiles (0, 1) x (*ty'*, *ty1'*) of the
+  row after the current one (4 words), fetched during the current row;
+* the start window of the frame, tiles (0, 1) x (0, 1) (4 words), kept for
+  the next frame start;
+* while a commit is pending, the frame start window of the other bank
+  (4 words), read from that bank, which AXI can't write while the commit is
+  pending.
+
+A new tile column comes at most every 8 pixels and needs 2 reads. The next
+row's window needs 4 reads. A row of ``W_MIN`` = 16 pixels needs at most
+2 x 2 + 4 = 8 reads, so the input never stalls at a row or frame boundary.
+
+Weight unit (``u_weight``)
+--------------------------
+
+The pixel chroma is blended with the tile estimate by its confidence::
+
+    ub = (u * (256 - ct) + ut * ct + 128) >>> 8
+    vb = (v * (256 - ct) + vt * ct + 128) >>> 8
+
+For each illuminant *k* = 0 to K - 1 with center (``cu[k]``, ``cv[k]``)::
+
+    d2[k]  = (ub - cu[k])^2 + (vb - cv[k])^2                  (21 bit)
+    idx[k] = min(d2[k] >> dist_shift, 63)
+    e[k]   = EXP[idx[k]]                                      (16 bit)
+    S      = e[0] + ... + e[K-1]
+
+The K - 1 stored weights are 10-bit fractions of 1024, rounded to nearest and
+saturated at 1023::
+
+    w[k] = min((e[k] * 1024 + (S >> 1)) / S, 1023)      for k < K - 1, S > 0
+    w[k] = 1024 / K                                      for k < K - 1, S = 0
+
+Division is integer division (truncating). The weight of the last illuminant
+is never stored; wherever it is needed it is 1024 minus the sum of the
+stored weights, carried as a signed value, so the K weights always total 1024
+even when rounding has pushed the stored sum past 1024.
+
+Horizontal smoother (``u_smooth_h``)
+------------------------------------
+
+The edge coefficient of a pixel comes from the edge table, by the step in the
+guide from its left neighbour::
+
+    ah = EDGE[min(|Y(x, y) - Y(x - 1, y)| >> edge_shift, 63)]     (8 bit)
+
+For every stored weight, left to right along the row::
+
+    h[k](0, y) = w[k](0, y)
+    h[k](x, y) = (ah * h[k](x - 1, y) + (256 - ah) * w[k](x, y) + 128) >> 8
+
+The result stays within 0 to 1023. The loop register is ``h_weight_q``. The
+first stage computes *ah* and ``(256 - ah) * w + 128``, so that the second,
+which holds the loop, has one 8 x 10 multiply, one carry-save addition and
+the final adder. The loop is not split and carries no timing exception.
+
+Vertical smoother (``u_smooth_v``)
+----------------------------------
+
+The same recursion runs top to bottom against the previous row's result and
+guide, which the line memory holds::
+
+    av = EDGE[min(|Y(x, y) - Y(x, y - 1)| >> edge_shift, 63)]
+    v[k](x, 0) = h[k](x, 0)
+    v[k](x, y) = (av * v[k](x, y - 1) + (256 - av) * h[k](x, y) + 128) >> 8
+
+Row 0 of a frame reads no line memory. The stored weights that leave the
+smoother, ``v[0]`` to ``v[K-2]``, go to the gain unit.
+
+Line memory
+~~~~~~~~~~~
+
+A line entry is the guide *Y* (12 bit) and the K - 1 results *v* (10 bit
+each) of one pixel: 32 bits at K = 3, 22 at K = 2, 42 at K = 4. One 64-bit
+word holds pixel pair *p* (columns 2p and 2p + 1), the even column in the
+low half. Pair *p* is stored in macro *p* mod 4 (``u_line_ram0`` to
+``u_line_ram3``) at word *p* / 4. At K = 4 a pair takes a macro pair, and the
+eight macros are ``u_line_ram0`` to ``u_line_ram7``, the upper halves in 4 to
+7.
+
+* A read of pair *p* is issued as pixel (2p, y) enters the loop stage of
+  ``u_smooth_h``, for *y* > 0. The word is captured one cycle later, and the
+  odd pixel's half is kept for pixel (2p + 1, y).
+* A write of pair *p* enters the write buffer as pixel (2p + 1, y) enters the
+  last stage of ``u_smooth_v``, or as the last pixel of a row of odd width
+  does (upper half zero).
+* The write buffer has two entries. Each entry is written at the first edge
+  at which no read uses its macro. A read whose macro and word match an entry
+  takes that entry's data, the newest first.
+
+Within a row a macro sees at most one read and one write in any eight
+pixels. Across a row end it can see two reads in a row: with odd width *W*
+and (*W* - 1) / 2 a multiple of 4, the last pair of one row and pair 0 of the
+next are both in macro 0. An entry is then held for two edges, and two
+writes can arrive on consecutive pixels (the last two of an odd row), which
+is why the buffer has two entries.
+
+Minimum stripe width
+~~~~~~~~~~~~~~~~~~~~
+
+The read of column *x* in row *y* must come after the write of column *x* in
+row *y* - 1 has entered the write buffer. The write of pair *p* enters as
+pixel (2p + 1, y - 1) enters the last stage of ``u_smooth_v``, three stages
+after the read point. At that edge the pixel entering the read point is at
+most 3 pixels later in the stream. The read of pair *p* in row *y* is at
+pixel (2p, y), which is *W* - 1 pixels after (2p + 1, y - 1). So the write
+comes first when *W* - 1 > 3, that is *W* >= 5. The tile interpolator's read
+schedule needs *W* >= 16 (8 reads in a row of 16). ``W_MIN`` is therefore
+16. The smallest legal odd width is 17, at which (*W* - 1) / 2 = 8 puts the
+two row-end reads into macro 0.
+
+Gain unit (``u_gain``)
+----------------------
+
+The K weights are the stored ones and the signed last weight::
+
+    w[K-1] = 1024 - (w[0] + ... + w[K-2])                     (12 bit signed)
+
+Each of the nine coefficients *j* of the blended matrix, with ``m[k][j]``
+signed 12-bit with 8 fraction bits, is rounded half up and saturated::
+
+    M[j] = sat12((w[0]*m[0][j] + ... + w[K-1]*m[K-1][j] + 512) >>> 10)
+
+``sat12`` clamps to -2048 to 2047. The matrix is applied to the delayed input
+pixel, row-major (``M[0]`` to ``M[2]`` give R)::
+
+    R' = satu12((M[0]*R + M[1]*G + M[2]*B + 128) >>> 8)
+    G' = satu12((M[3]*R + M[4]*G + M[5]*B + 128) >>> 8)
+    B' = satu12((M[6]*R + M[7]*G + M[8]*B + 128) >>> 8)
+
+``satu12`` clamps to 0 to 4095. The output carries the input pixel's SOF and
+EOL flags.
+
+Configuration
+-------------
+
+The register bank ``u_regs`` in the ``clk`` domain holds every setting. The
+AXI4-Lite slave ``u_axi`` on ``axi_clk`` hands each access over to it.
+
+Shadowed settings and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+GEOMETRY, SHIFTS, CENTER and MATRIX registers are staged: writes change the
+register that AXI reads back, and nothing else. A write of 1 to COMMIT makes
+the commit pending. At the first frame start after that, the staged settings
+and the grid bank take effect together:
+
+1. The interpolator reads the frame start window of the other bank (four
+   reads). It is ready eight cycles after the commit becomes pending.
+2. The first pixel with ``sof`` that enters ``u_tile`` while the commit is
+   pending and ready swaps the banks, and carries a swap flag down the
+   pipeline. ``u_tile`` takes its copy of GEOMETRY at that edge.
+3. Each later unit takes its copy of the staged settings as that pixel enters
+   it: ``u_weight`` the centers and ``dist_shift``, ``u_smooth_h`` and
+   ``u_smooth_v`` ``edge_shift``, ``u_gain`` the matrices.
+4. When ``u_gain`` has taken its copy the commit is no longer pending.
+
+While the commit is pending, writes to the staged registers, to the GRID
+window and to COMMIT complete with SLVERR and have no effect, so every unit
+copies the same values and no frame mixes settings. A frame whose ``sof``
+pixel enters ``u_tile`` less than eight cycles after the commit became
+pending may run with either set, but never with a mix. Firmware that needs a
+given frame to change waits for its B response at least 40 ``clk`` cycles
+before that frame's first pixel.
+
+Tables
+~~~~~~
+
+The edge table (64 x 8 bit) and the exponent table (64 x 16 bit) are not
+staged. A write changes the entry in the ``clk`` cycle in which ``u_regs``
+performs it. Each pixel reads each table in one fixed stage and uses the
+entry that is there in that cycle, so a table written while pixels are in
+flight may act on part of a frame. Write tables between frames with the
+pipeline empty. The exponent table sits in ``u_weight``, which needs K read
+ports, and the edge table in ``u_smooth_h``, whose second read port serves
+``u_smooth_v``.
+
+Reset values
+~~~~~~~~~~~~
+
+Every setting and table entry resets to 0, except MATRIX, which resets to
+the identity (256 on the diagonal of every matrix), and GEOMETRY, which
+resets to a grid of 16 x 16 tiles of 128 x 128 pixels. With these values
+every sum *S* is 0, every weight is 1024 / K, and the output equals the
+input. The active copies in the units reset to the same values. The grid
+banks are not reset, and the interpolator reads none until the first swap.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is divided by two from ``clk`` outside the block, and its rising
+edges coincide with rising edges of ``clk``. Both clocks enter as ports and
+are defined as clocks on them. Every path between them is an ordinary
+synchronous path of one ``clk`` period, with no exception and no
+synchronizer. The integration must keep the arrival difference between the
+two clock ports within 20 ps. The block's constraints add those 20 ps to the
+setup and hold uncertainty of every path between the clocks, and the two
+trees inside arrive within 30 ps of each other at their registers.
+
+Only the AXI4-Lite slave runs on ``axi_clk``. It hands each accepted access
+to ``u_regs`` by a request toggle, and takes back an acknowledge toggle with
+the read data and response. A level held for one ``axi_clk`` cycle spans
+exactly two ``clk`` cycles, so each toggle is seen once.
+
+Each reset is sampled by a two-stage synchronizer wrapper (``loupe_sync``)
+in its own domain, so it is asserted and released synchronously. It must be
+held for at least four cycles of its clock with the clock running. Behind the
+synchronizers every register has a synchronous reset, because the kit's scan
+flops have no asynchronous one. Handshake outputs are ANDed with their
+domain's synchronized reset after their flops, so no transfer completes at
+the edge where a domain enters reset.
+
+``rst_n`` alone
+  The pipeline, the skid buffers, every setting and table, the grid swap
+  state and STATUS return to their reset values. ``pix_in_ready`` and
+  ``pix_out_valid`` are low. The ``axi_clk`` side answers every access to the
+  register map with SLVERR and no effect, including one that was handed over
+  before the reset and not yet answered.
+
+``axi_rst_n`` alone
+  The slave's ready and valid outputs are low, and any access in progress is
+  dropped without a response. The ``clk`` domain is untouched.
+
+The four toggle registers (request and its copy, acknowledge and its copy)
+are reset by either domain's synchronized reset, so releasing either reset
+alone creates no phantom access. An access answered with SLVERR because
+``rst_n`` is asserted flips no toggle. The ``clk`` side ignores a difference
+between the request toggle and its copy while the synchronized ``axi_rst_n``
+is asserted, because the ``axi_clk`` toggle clears one ``clk`` cycle after
+its copy does. The ``axi_clk`` side likewise ignores the acknowledge toggle
+while the synchronized ``rst_n`` is asserted.
+
+Scan and clock gating
+---------------------
+
+Full scan uses 24 chains balanced to within one flop, stitched by location
+after global placement. ``scan_en`` drives the test pin of every clock gate
+and blocks every SRAM's chip enable inside its wrapper (``loupe_sram_256x32``,
+``loupe_sram_256x64``). The RTL holds the scan ports, with ``scan_out`` tied
+low until the chains are stitched. The kit's scan flop has only an inverted
+output, so a chain inverts data at every odd flop.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for a starting utilization of 53%. The
+macros sit flush with the north edge, in N and FN orientation only, with
+their pins facing their channels:
+
+================  ======================================================
+Region            Contents
+================  ======================================================
+north, west       grid SRAMs, mirrored so that their pins face one shared
+                  channel, above the tile interpolator
+north, middle     line SRAMs in two mirrored pairs, each pair's pins facing
+                  its own channel, above the vertical smoother
+west              input skid, chroma front end, pixel input pins (M4)
+middle band       tile interpolator, weight unit, horizontal and vertical
+                  smoothers in data-flow order
+east third        gain unit and output skid, pixel output pins (M4)
+south band        AXI slave, register bank, delay line; AXI, reset, clock
+                  and scan pins (M5)
+================  ======================================================
+
+Channels between macros leave room for about five hold buffers on every SRAM
+input, because the SRAM models need 50 ps of hold at every corner.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry power from above. M7 is vertical
+with a 64 nm pitch, and every third M7 track across the outline, the first
+one of the die and every third after it, is reserved for the statistics buses
+of the image signal processor. Each gets a routing obstruction along its full
+height before placement. These obstructions are removed again after the last
+routing step and before the abstract LEF is written, so that the abstract
+shows the block's own M7 wires and nothing on the reserved tracks.
+
+The grid has M1 and M2 follow-pins, M5 and M6 straps, minimum-width (32 nm)
+M7 straps on free tracks that join M6 to M8, VDD on the first free track
+after a reserved track and VSS on the second, and M8 and M9 straps. A wider
+M7 wire would need 72 nm of spacing and block the reserved track beside it.
+The supply is fed at points on M9 that stand for the chip's bumps, and the
+static drop limit is 3% per rail.
+
+Verification
+------------
+
+The reference model ``model/loupe_awb_model.py`` follows this document
+exactly. The test cases in ``tests/cases`` are written by
+``tests/make_cases.py`` from the model. The top-level testbench
+``tb/loupe_awb_tb.sv`` compares the DUT's output with them pixel by pixel.
