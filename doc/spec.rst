@@ -243,12 +243,14 @@ eight macros are ``u_line_ram0`` to ``u_line_ram7``, the upper halves in 4 to
   at which no read uses its macro. A read whose macro and word match an entry
   takes that entry's data, the newest first.
 
-Within a row a macro sees at most one read and one write in any eight
-pixels. Across a row end it can see two reads in a row: with odd width *W*
-and (*W* - 1) / 2 a multiple of 4, the last pair of one row and pair 0 of the
-next are both in macro 0. An entry is then held for two edges, and two
-writes can arrive on consecutive pixels (the last two of an odd row), which
-is why the buffer has two entries.
+Within a row consecutive reads and consecutive writes go to different macros,
+and a write that enters the buffer meets reads of later pairs only, so it is
+written at the next edge. Across a row end the writes of the last pairs meet
+the reads of pairs 0 and 1 of the next row. With *W* = 19, pixel 17 brings the
+write of pair 8 (macro 0). If a bubble lets pixel 0 of the next row read pair
+0 at the next edge, that write waits, and pixel 18, the last of the row,
+brings the write of pair 9 at the same edge. A one-entry buffer would
+overflow there, so the buffer has two entries.
 
 Minimum stripe width
 ~~~~~~~~~~~~~~~~~~~~
@@ -261,8 +263,7 @@ most 3 pixels later in the stream. The read of pair *p* in row *y* is at
 pixel (2p, y), which is *W* - 1 pixels after (2p + 1, y - 1). So the write
 comes first when *W* - 1 > 3, that is *W* >= 5. The tile interpolator's read
 schedule needs *W* >= 16 (8 reads in a row of 16). ``W_MIN`` is therefore
-16. The smallest legal odd width is 17, at which (*W* - 1) / 2 = 8 puts the
-two row-end reads into macro 0.
+16, and the smallest legal odd width is 17.
 
 Gain unit (``u_gain``)
 ----------------------
