@@ -340,6 +340,8 @@ resets to a grid of 16 x 16 tiles of 128 x 128 pixels. With these values
 every sum *S* is 0, every weight is 1024 / K, and the output equals the
 input. The active copies in the units reset to the same values. The grid
 banks are not reset, and the interpolator reads none until the first swap.
+The active bank resets to 0, so the first grid written after reset goes to
+bank 1 and the first swap makes bank 1 active.
 
 Clocks and resets
 -----------------
