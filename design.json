@@ -3,6 +3,7 @@
   "files": [
     "rtl/loupe_awb.v",
     "rtl/loupe_axi.v",
+    "rtl/loupe_csa_tree.v",
     "rtl/loupe_delay.v",
     "rtl/loupe_front.v",
     "rtl/loupe_gain.v",

@@ -157,3 +157,15 @@ and the bench run or flow run that covers it. Bench runs are named by their
        which its macro is free, with bypass from both.
      - ``widths`` at 17, 19 and 511 with bubbles, and an assertion on write
        buffer overflow in ``u_smooth_v``.
+   * - DR-15
+     - medium
+     - The plan precomputes ``(256 - a) * w + 128`` in the stage before the
+       horizontal loop. That stage also holds the edge table lookup, which
+       took 0.83 to 1.03 ns on its own at SS in trial synthesis and
+       placement, so the product does not fit behind it in a 1176 ps cycle.
+     - The first stage registers *a* and ``w + 128``. The loop stage forms
+       ``a * h + (256 - a) * w + 128`` as nine selected rows of one
+       carry-save tree and the final adder, which equals the plan's product
+       and keeps the loop in one cycle with no exception.
+     - ``scripts/loop_slack.tcl`` on every placed and routed database;
+       ``weights`` and ``widths`` against the model.

@@ -140,7 +140,8 @@ For each field *E* of the estimate (signed for *u* and *v*, unsigned for
 
 The results *ut*, *vt* and *ct* keep the widths of their fields. Until the
 first grid swap after ``rst_n`` the interpolator outputs *ut* = *vt* = *ct* =
-0 and reads no SRAM.
+0, and reads the other bank only for the frame start window of a pending
+commit.
 
 Grid memory and window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +206,17 @@ For every stored weight, left to right along the row::
     h[k](x, y) = (ah * h[k](x - 1, y) + (256 - ah) * w[k](x, y) + 128) >> 8
 
 The result stays within 0 to 1023. The loop register is ``h_weight_q``. The
-first stage computes *ah* and ``(256 - ah) * w + 128``, so that the second,
-which holds the loop, has one 8 x 10 multiply, one carry-save addition and
-the final adder. The loop is not split and carries no timing exception.
+edge table lookup alone takes most of a cycle, so the first stage registers
+*ah* and ``w + 128`` only. The second stage holds the loop. It forms the
+product and its complement as nine rows of one carry-save tree, row *i*
+being ``h << i`` where bit *i* of *ah* is set and ``w << i`` where it is
+clear, plus the row ``w + 128``::
+
+    sum(i = 0..7) (ah[i] ? h : w) * 2^i + w + 128
+        = ah * h + (255 - ah) * w + w + 128
+
+followed by the final adder. At *x* = 0 every row selects *w*. The loop is
+not split and carries no timing exception.
 
 Vertical smoother (``u_smooth_v``)
 ----------------------------------
@@ -219,8 +228,11 @@ guide, which the line memory holds::
     v[k](x, 0) = h[k](x, 0)
     v[k](x, y) = (av * v[k](x, y - 1) + (256 - av) * h[k](x, y) + 128) >> 8
 
-Row 0 of a frame reads no line memory. The stored weights that leave the
-smoother, ``v[0]`` to ``v[K-2]``, go to the gain unit.
+Row 0 of a frame reads no line memory. The stages split the work the same
+way: the first registers the line entry and the guide step, the second looks
+up *av* and forms ``h + 128``, the third forms the blend in one carry-save
+tree. The stored weights that leave the smoother, ``v[0]`` to ``v[K-2]``, go
+to the gain unit.
 
 Line memory
 ~~~~~~~~~~~
