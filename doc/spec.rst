@@ -21,7 +21,7 @@ Sizes and names
 Item                       Value
 =========================  ==============================================
 Top module and level       ``loupe_awb``, one flat level
-Illuminants                ``K`` = 3 by default, legal 2 to 4, never
+Illuminants                ``K`` = 2 by default, legal 2 to 4, never
                            overridden from outside the RTL
 Core clock                 ``clk``, 850 MHz, 1176 ps
 AXI4-Lite clock            ``axi_clk``, 425 MHz, 2352 ps, divided by two
@@ -35,6 +35,12 @@ Latency                    31 cycles, fixed
 Grid SRAMs                 2 x ``fakeram7_256x32``
 Line SRAMs                 4 x ``fakeram_256x64`` (8 at ``K`` = 4)
 =========================  ==============================================
+
+The default K comes from trial synthesis of the complete RTL at each legal
+value (run record ``runs/01_trial_k.rst``): 51,132 cells at K = 2, 66,519 at
+K = 3 and 82,435 at K = 4, against a plan of about 50,000 placed cells. K = 2
+comes nearest. At K = 2 one weight is stored and the line memory keeps its
+four macros.
 
 Data flow
 ---------

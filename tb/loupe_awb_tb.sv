@@ -6,6 +6,8 @@ module loupe_awb_tb;
   localparam int MAX_COMMANDS = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int AXI_TIMEOUT = 1000;
+  localparam int BOOT_TIMEOUT = 5000;
+  localparam logic [31:0] ID_BASE = 32'h4157_0100;
 
   // script operations, as tests/make_cases.py writes them
   localparam logic [7:0] OP_END = 8'h00;
@@ -131,6 +133,7 @@ module loupe_awb_tb;
   int seed = 1;
   real period_ns = 1.176;
   bit loaded = 1'b0;
+  int illuminants = 0;
 
   // case data
   logic [127:0] script [0:MAX_COMMANDS];
@@ -140,6 +143,7 @@ module loupe_awb_tb;
   int command_count = 0;
   int pixel_count = 0;
   bit has_alternative = 1'b0;
+  bit shared_input = 1'b0;
   longint watchdog_cycles = 0;
 
   // run state
@@ -296,11 +300,8 @@ module loupe_awb_tb;
     end
   end
 
-  // Load the case files of the test
+  // Read the run's plusargs
   initial begin
-    logic [127:0] header;
-    string path;
-
     if ($value$plusargs("test=%s", test_name) == 0) begin
       $display("ERROR: no +test given");
       errors++;
@@ -312,39 +313,59 @@ module loupe_awb_tb;
     random_in = xorshift(32'h9E3779B9 ^ seed);
     random_out = xorshift(32'h7F4A7C15 ^ (seed << 8));
     random_axi = xorshift(32'h94D049BB ^ (seed << 16));
+  end
 
-    path = {case_dir, "/", test_name, ".cmd.hex"};
+  // Load the case files of the test for the K that ID reports
+  task automatic load_case();
+    logic [127:0] header;
+    string folder;
+    string path;
+    string input_path;
+
+    folder = $sformatf("%s/k%0d", case_dir, illuminants);
+    path = {folder, "/", test_name, ".cmd.hex"};
     $readmemh(path, script);
     header = script[0];
     if (header[127:120] !== OP_HEADER) begin
       $display("ERROR: %s has no header word", path);
       errors++;
       finish_run();
+      return;
     end
     command_count = int'(header[119:88]);
     has_alternative = header[64];
+    shared_input = header[65];
     pixel_count = int'(header[63:32]);
-    watchdog_cycles = header[31:0] != 0 ? longint'(header[31:0]) : 64'd2_000_000;
+    watchdog_cycles = header[31:0] != 0 ? cycle + longint'(header[31:0]) : cycle + 64'd2_000_000;
+    if (int'(header[87:80]) != illuminants) begin
+      $display("ERROR: %s is written for K = %0d, the design has K = %0d", path, header[87:80], illuminants);
+      errors++;
+      finish_run();
+      return;
+    end
     if (command_count > MAX_COMMANDS || pixel_count > MAX_PIXELS) begin
       $display("ERROR: %s is larger than the bench holds", path);
       errors++;
       finish_run();
+      return;
     end
 
-    $readmemh({case_dir, "/", test_name, ".in.hex"}, pixel_in);
-    $readmemh({case_dir, "/", test_name, ".exp.hex"}, pixel_expected);
+    input_path = shared_input ? {case_dir, "/", test_name, ".in.hex"} : {folder, "/", test_name, ".in.hex"};
+    $readmemh(input_path, pixel_in);
+    $readmemh({folder, "/", test_name, ".exp.hex"}, pixel_expected);
     if (has_alternative)
-      $readmemh({case_dir, "/", test_name, ".alt.hex"}, pixel_alternative);
+      $readmemh({folder, "/", test_name, ".alt.hex"}, pixel_alternative);
     if (int'(pixel_in[0]) !== pixel_count || int'(pixel_expected[0]) !== pixel_count
         || (has_alternative && int'(pixel_alternative[0]) !== pixel_count)) begin
       $display("ERROR: pixel counts of the case files of %s disagree", test_name);
       errors++;
       finish_run();
+      return;
     end
-    $display("bench: test %s, %0d commands, %0d pixels, seed %0d, clk %0.3f ns", test_name, command_count,
-             pixel_count, seed, period_ns);
+    $display("bench: test %s, K = %0d, %0d commands, %0d pixels, seed %0d, clk %0.3f ns", test_name, illuminants,
+             command_count, pixel_count, seed, period_ns);
     loaded = 1'b1;
-  end
+  endtask
 
   // Close the frame that ends before out_index
   task automatic close_frame();
@@ -411,6 +432,10 @@ module loupe_awb_tb;
     cycle <= cycle + 1;
     if (watchdog_cycles > 0 && cycle >= watchdog_cycles && !finishing) begin
       fail($sformatf("watchdog: run still going after %0d cycles (in %0d, out %0d)", cycle, in_index, out_index));
+      finish_run();
+    end
+    if (!loaded && cycle >= BOOT_TIMEOUT && !finishing) begin
+      fail($sformatf("watchdog: no case loaded after %0d cycles", cycle));
       finish_run();
     end
 
@@ -577,6 +602,10 @@ module loupe_awb_tb;
 
   // Check the outcome of the finished access
   task automatic finish_access();
+    if (!loaded) begin
+      identify();
+      return;
+    end
     case (op)
       OP_WRITE:
         if (write_response !== argument[1:0])
@@ -609,6 +638,25 @@ module loupe_awb_tb;
     endcase
     state = S_IDLE;
     pc++;
+  endtask
+
+  // Take K from the ID read after reset and load the cases for it
+  task automatic identify();
+    logic [31:0] offset;
+
+    offset = read_data - ID_BASE;
+    if (read_response !== 2'b00 || read_data[31:8] !== ID_BASE[31:8] || offset < 2 || offset > 4) begin
+      fail($sformatf("ID read after reset: 0x%08h with response %0d, expected 0x%08h + K, K = 2 to 4", read_data,
+                     read_response, ID_BASE));
+      finish_run();
+      return;
+    end
+    illuminants = int'(offset);
+    load_case();
+    if (!finishing) begin
+      state = S_IDLE;
+      pc = 1;
+    end
   endtask
 
   // Run commands until one has to wait
@@ -829,9 +877,14 @@ module loupe_awb_tb;
           rst_n <= 1'b1;
           axi_rst_n <= 1'b1;
         end
-        if (boot_edges >= 12 && loaded) begin
-          state = S_IDLE;
-          pc = 1;
+        // read ID to learn K, then load the cases for it
+        if (boot_edges >= 12) begin
+          op = OP_READ;
+          argument = '0;
+          aux = '0;
+          data = '0;
+          mask = '0;
+          start_access(1'b0, 1'b1);
         end
       end
 

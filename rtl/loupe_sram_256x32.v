@@ -1,0 +1,22 @@
+// Grid SRAM wrapper
+module loupe_sram_256x32 (
+  input         clk,
+  input         scan_en,
+  input         ce,
+  input         we,
+  input   [7:0] addr,
+  input  [31:0] wdata,
+  output [31:0] rdata
+);
+
+  // Block the macro during scan shift
+  fakeram7_256x32 u_mem (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// Line SRAM wrapper
+module loupe_sram_256x64 (
+  input         clk,
+  input         scan_en,
+  input         ce,
+  input         we,
+  input   [7:0] addr,
+  input  [63:0] wdata,
+  output [63:0] rdata
+);
+
+  // Block the macro during scan shift
+  fakeram_256x64 u_mem (
+    .clk(clk),
+    .ce_in(ce & ~scan_en),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
