@@ -49,6 +49,19 @@ module loupe_front (
     end
   endfunction
 
+  // Mantissa correction from the table
+  // The table is written as a sum of products. Written as an indexed constant it would become a
+  // ROM, and synthesis would move the stage 2 register behind it.
+  function [3:0] corr_lookup;
+    input [6:0] frac;
+    integer     n;
+    begin
+      corr_lookup = 4'd0;
+      for (n = 0; n < 128; n = n + 1)
+        corr_lookup = corr_lookup | ({4{frac == n}} & corr_entry(n));
+    end
+  endfunction
+
   // Halved chroma difference, clamped to 10 bits
   function [9:0] chroma;
     input [10:0] log_g;
@@ -65,7 +78,7 @@ module loupe_front (
     end
   endfunction
 
-  // Guide sum rows: 77 R + 150 G + 29 B + 128
+  // Guide sum rows of 77 R + 150 G + 29 B + 128
   function [259:0] luma_rows;
     input [11:0] red;
     input [11:0] green;
@@ -86,16 +99,6 @@ module loupe_front (
       luma_rows[240 +: 20] = 20'd128;
     end
   endfunction
-
-  // Correction table, indexed by the mantissa
-  wire [511:0] corr_table;
-
-  genvar i;
-  generate
-    for (i = 0; i < 128; i = i + 1) begin : g_corr
-      assign corr_table[i*4 +: 4] = corr_entry(i);
-    end
-  endgenerate
 
   // Stage 1: input pixel
   // Only the skid head is registered here, because the skid select already takes a good part
@@ -196,9 +199,9 @@ module loupe_front (
   reg [10:0] s3_log_g_q;
   reg [10:0] s3_log_b_q;
 
-  wire [3:0] corr_r = corr_table[s2_split_r_q[6:0]*4 +: 4];
-  wire [3:0] corr_g = corr_table[s2_split_g_q[6:0]*4 +: 4];
-  wire [3:0] corr_b = corr_table[s2_split_b_q[6:0]*4 +: 4];
+  wire [3:0] corr_r = corr_lookup(s2_split_r_q[6:0]);
+  wire [3:0] corr_g = corr_lookup(s2_split_g_q[6:0]);
+  wire [3:0] corr_b = corr_lookup(s2_split_b_q[6:0]);
 
   wire s3_gclk;
   loupe_icg u_s3_icg (

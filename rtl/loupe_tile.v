@@ -124,10 +124,16 @@ module loupe_tile (
 
   wire [11:0] y_tiles = fr_y >> (height_shift + 3'd3);
   wire [12:0] y_next_tiles = ({1'b0, fr_y} + 13'd1) >> (height_shift + 3'd3);
-  wire  [3:0] ty_pixel = clamp_tile(y_tiles[8:0] | {9{|y_tiles[11:9]}}, rows_m1);
-  wire  [3:0] ty1_pixel = clamp_tile({5'd0, ty_pixel} + 9'd1, rows_m1);
-  wire  [3:0] next_ty_pixel = clamp_tile(y_next_tiles[8:0] | {9{|y_next_tiles[12:9]}}, rows_m1);
-  wire  [3:0] next_ty1_pixel = clamp_tile({5'd0, next_ty_pixel} + 9'd1, rows_m1);
+  wire  [8:0] ty_full = y_tiles[8:0] | {9{|y_tiles[11:9]}};
+  wire  [8:0] next_ty_full = y_next_tiles[8:0] | {9{|y_next_tiles[12:9]}};
+  wire  [3:0] ty_pixel = clamp_tile(ty_full, rows_m1);
+  wire  [3:0] next_ty_pixel = clamp_tile(next_ty_full, rows_m1);
+
+  // The row below is the row plus one unless the row is clamped, so the increment runs beside
+  // the clamp compare instead of after it.
+  wire  [3:0] ty1_pixel = (ty_full >= {5'd0, rows_m1}) ? rows_m1 : ty_full[3:0] + 4'd1;
+  wire  [3:0] next_ty1_pixel = (next_ty_full >= {5'd0, rows_m1}) ? rows_m1 : next_ty_full[3:0] + 4'd1;
+
   wire  [3:0] ahead_row_start = clamp_tile(9'd2, cols_m1);
   wire  [3:0] ahead_crossing = clamp_tile({5'd0, tx_q} + 9'd3, geom_q[3:0]);
   wire  [6:0] ax_pixel = fr_x[6:0] << (3'd4 - width_shift);
@@ -428,36 +434,15 @@ module loupe_tile (
     end
   end
 
-  // Corner differences of the selected words
+  // Corner words of the pixel, zero until the first swap
   wire [27:0] word_tl = grid_use ? pick_tl : 28'd0;
   wire [27:0] word_tr = grid_use ? pick_tr : 28'd0;
   wire [27:0] word_bl = grid_use ? pick_bl : 28'd0;
   wire [27:0] word_br = grid_use ? pick_br : 28'd0;
 
-  wire signed  [9:0] u00 = word_tl[9:0];
-  wire signed  [9:0] u01 = word_tr[9:0];
-  wire signed  [9:0] u10 = word_bl[9:0];
-  wire signed  [9:0] u11 = word_br[9:0];
-  wire signed  [9:0] v00 = word_tl[19:10];
-  wire signed  [9:0] v01 = word_tr[19:10];
-  wire signed  [9:0] v10 = word_bl[19:10];
-  wire signed  [9:0] v11 = word_br[19:10];
-  wire signed  [8:0] c00 = {1'b0, word_tl[27:20]};
-  wire signed  [8:0] c01 = {1'b0, word_tr[27:20]};
-  wire signed  [8:0] c10 = {1'b0, word_bl[27:20]};
-  wire signed  [8:0] c11 = {1'b0, word_br[27:20]};
-
-  wire signed [10:0] across_u = u01 - u00;
-  wire signed [10:0] down_u = u10 - u00;
-  wire signed [11:0] twist_u = u11 - u10 - u01 + u00;
-  wire signed [10:0] across_v = v01 - v00;
-  wire signed [10:0] down_v = v10 - v00;
-  wire signed [11:0] twist_v = v11 - v10 - v01 + v00;
-  wire signed  [9:0] across_c = c01 - c00;
-  wire signed  [9:0] down_c = c10 - c00;
-  wire signed [10:0] twist_c = c11 - c10 - c01 + c00;
-
-  // Stage 1: window words as base and differences
+  // Stage 1: corner words
+  // Only the selected words are registered here, because the window select takes most of the
+  // cycle. Both blends run on the words themselves in the next stages.
   reg        s1_valid_q;
   reg        s1_sof_q;
   reg        s1_eol_q;
@@ -469,18 +454,10 @@ module loupe_tile (
   reg  [9:0] s1_v_q;
   reg  [6:0] s1_ax_q;
   reg  [6:0] s1_ay_q;
-  reg  [9:0] s1_base_u_q;
-  reg [10:0] s1_across_u_q;
-  reg [10:0] s1_down_u_q;
-  reg [11:0] s1_twist_u_q;
-  reg  [9:0] s1_base_v_q;
-  reg [10:0] s1_across_v_q;
-  reg [10:0] s1_down_v_q;
-  reg [11:0] s1_twist_v_q;
-  reg  [7:0] s1_base_c_q;
-  reg  [9:0] s1_across_c_q;
-  reg  [9:0] s1_down_c_q;
-  reg [10:0] s1_twist_c_q;
+  reg [27:0] s1_word_tl_q;
+  reg [27:0] s1_word_tr_q;
+  reg [27:0] s1_word_bl_q;
+  reg [27:0] s1_word_br_q;
 
   wire s1_gclk;
   loupe_icg u_s1_icg (
@@ -508,42 +485,60 @@ module loupe_tile (
     s1_v_q <= fr_v;
     s1_ax_q <= ax_pixel;
     s1_ay_q <= ay_pixel;
-    s1_base_u_q <= u00;
-    s1_across_u_q <= across_u;
-    s1_down_u_q <= down_u;
-    s1_twist_u_q <= twist_u;
-    s1_base_v_q <= v00;
-    s1_across_v_q <= across_v;
-    s1_down_v_q <= down_v;
-    s1_twist_v_q <= twist_v;
-    s1_base_c_q <= word_tl[27:20];
-    s1_across_c_q <= across_c;
-    s1_down_c_q <= down_c;
-    s1_twist_c_q <= twist_c;
+    s1_word_tl_q <= word_tl;
+    s1_word_tr_q <= word_tr;
+    s1_word_bl_q <= word_bl;
+    s1_word_br_q <= word_br;
   end
 
-  // Stage 2: top row and row difference along x
-  wire signed  [7:0] ax_s = {1'b0, s1_ax_q};
-  wire signed  [9:0] base_u = s1_base_u_q;
-  wire signed [10:0] step_u = s1_across_u_q;
-  wire signed [10:0] drop_u = s1_down_u_q;
-  wire signed [11:0] turn_u = s1_twist_u_q;
-  wire signed  [9:0] base_v = s1_base_v_q;
-  wire signed [10:0] step_v = s1_across_v_q;
-  wire signed [10:0] drop_v = s1_down_v_q;
-  wire signed [11:0] turn_v = s1_twist_v_q;
-  wire signed  [8:0] base_c = {1'b0, s1_base_c_q};
-  wire signed  [9:0] step_c = s1_across_c_q;
-  wire signed  [9:0] drop_c = s1_down_c_q;
-  wire signed [10:0] turn_c = s1_twist_c_q;
+  // Rows of the blend along x. The sum of the rows (frac[j] ? right : left) << j and left is
+  // left * (128 - frac) + right * frac.
+  function [135:0] across_rows;
+    input [9:0] left;
+    input [9:0] right;
+    input [6:0] frac;
+    reg  [16:0] pick;
+    integer     j;
+    begin
+      for (j = 0; j < 7; j = j + 1) begin
+        pick = frac[j] ? {{7{right[9]}}, right} : {{7{left[9]}}, left};
+        across_rows[17*j +: 17] = pick << j;
+      end
+      across_rows[119 +: 17] = {{7{left[9]}}, left};
+    end
+  endfunction
 
-  wire signed [17:0] top_u = (base_u <<< 7) + step_u * ax_s;
-  wire signed [17:0] fall_u = (drop_u <<< 7) + turn_u * ax_s;
-  wire signed [17:0] top_v = (base_v <<< 7) + step_v * ax_s;
-  wire signed [17:0] fall_v = (drop_v <<< 7) + turn_v * ax_s;
-  wire signed [17:0] top_c = (base_c <<< 7) + step_c * ax_s;
-  wire signed [17:0] fall_c = (drop_c <<< 7) + turn_c * ax_s;
+  // Rows of the blend along y, with the rounding constant
+  function [224:0] down_rows;
+    input [16:0] top;
+    input [16:0] bot;
+    input  [6:0] frac;
+    reg   [24:0] pick;
+    integer      j;
+    begin
+      for (j = 0; j < 7; j = j + 1) begin
+        pick = frac[j] ? {{8{bot[16]}}, bot} : {{8{top[16]}}, top};
+        down_rows[25*j +: 25] = pick << j;
+      end
+      down_rows[175 +: 25] = {{8{top[16]}}, top};
+      down_rows[200 +: 25] = 25'd8192;
+    end
+  endfunction
 
+  // Fields of a grid word as signed 10-bit values, u, v and then the confidence
+  function [29:0] word_fields;
+    input [27:0] word;
+    begin
+      word_fields = {2'b00, word[27:20], word[19:10], word[9:0]};
+    end
+  endfunction
+
+  wire [29:0] fields_tl = word_fields(s1_word_tl_q);
+  wire [29:0] fields_tr = word_fields(s1_word_tr_q);
+  wire [29:0] fields_bl = word_fields(s1_word_bl_q);
+  wire [29:0] fields_br = word_fields(s1_word_br_q);
+
+  // Stage 2: top and bottom rows blended along x
   reg        s2_valid_q;
   reg        s2_sof_q;
   reg        s2_eol_q;
@@ -554,12 +549,42 @@ module loupe_tile (
   reg  [9:0] s2_u_q;
   reg  [9:0] s2_v_q;
   reg  [6:0] s2_ay_q;
-  reg [16:0] s2_top_u_q;
-  reg [17:0] s2_fall_u_q;
-  reg [16:0] s2_top_v_q;
-  reg [17:0] s2_fall_v_q;
-  reg [14:0] s2_top_c_q;
-  reg [15:0] s2_fall_c_q;
+  reg [50:0] s2_top_q;
+  reg [50:0] s2_bot_q;
+
+  wire [50:0] top_next;
+  wire [50:0] bot_next;
+
+  genvar f;
+  generate
+    for (f = 0; f < 3; f = f + 1) begin : g_across
+      wire [16:0] top_sum;
+      wire [16:0] top_carry;
+      wire [16:0] bot_sum;
+      wire [16:0] bot_carry;
+
+      loupe_csa_tree #(
+        .ROWS(8),
+        .WIDTH(17)
+      ) u_top_tree (
+        .rows(across_rows(fields_tl[f*10 +: 10], fields_tr[f*10 +: 10], s1_ax_q)),
+        .sum(top_sum),
+        .carry(top_carry)
+      );
+
+      loupe_csa_tree #(
+        .ROWS(8),
+        .WIDTH(17)
+      ) u_bot_tree (
+        .rows(across_rows(fields_bl[f*10 +: 10], fields_br[f*10 +: 10], s1_ax_q)),
+        .sum(bot_sum),
+        .carry(bot_carry)
+      );
+
+      assign top_next[f*17 +: 17] = top_sum + top_carry;
+      assign bot_next[f*17 +: 17] = bot_sum + bot_carry;
+    end
+  endgenerate
 
   wire s2_gclk;
   loupe_icg u_s2_icg (
@@ -586,24 +611,11 @@ module loupe_tile (
     s2_u_q <= s1_u_q;
     s2_v_q <= s1_v_q;
     s2_ay_q <= s1_ay_q;
-    s2_top_u_q <= top_u[16:0];
-    s2_fall_u_q <= fall_u;
-    s2_top_v_q <= top_v[16:0];
-    s2_fall_v_q <= fall_v;
-    s2_top_c_q <= top_c[14:0];
-    s2_fall_c_q <= fall_c[15:0];
+    s2_top_q <= top_next;
+    s2_bot_q <= bot_next;
   end
 
-  // Stage 3: row difference times ay
-  wire signed  [7:0] ay_s = {1'b0, s2_ay_q};
-  wire signed [17:0] fall_u_s = s2_fall_u_q;
-  wire signed [17:0] fall_v_s = s2_fall_v_q;
-  wire signed [15:0] fall_c_s = s2_fall_c_q;
-
-  wire signed [24:0] slope_u = fall_u_s * ay_s;
-  wire signed [24:0] slope_v = fall_v_s * ay_s;
-  wire signed [22:0] slope_c = fall_c_s * ay_s;
-
+  // Stage 3: blend along y, round and shift
   reg        s3_valid_q;
   reg        s3_sof_q;
   reg        s3_eol_q;
@@ -613,12 +625,31 @@ module loupe_tile (
   reg [11:0] s3_luma_q;
   reg  [9:0] s3_u_q;
   reg  [9:0] s3_v_q;
-  reg [16:0] s3_top_u_q;
-  reg [24:0] s3_slope_u_q;
-  reg [16:0] s3_top_v_q;
-  reg [24:0] s3_slope_v_q;
-  reg [14:0] s3_top_c_q;
-  reg [22:0] s3_slope_c_q;
+  reg  [9:0] s3_ut_q;
+  reg  [9:0] s3_vt_q;
+  reg  [7:0] s3_ct_q;
+
+  wire [29:0] est_next;
+
+  generate
+    for (f = 0; f < 3; f = f + 1) begin : g_down
+      wire [24:0] sum;
+      wire [24:0] carry;
+      wire [24:0] total;
+
+      loupe_csa_tree #(
+        .ROWS(9),
+        .WIDTH(25)
+      ) u_tree (
+        .rows(down_rows(s2_top_q[f*17 +: 17], s2_bot_q[f*17 +: 17], s2_ay_q)),
+        .sum(sum),
+        .carry(carry)
+      );
+
+      assign total = sum + carry;
+      assign est_next[f*10 +: 10] = total[23:14];
+    end
+  endgenerate
 
   wire s3_gclk;
   loupe_icg u_s3_icg (
@@ -644,19 +675,12 @@ module loupe_tile (
     s3_luma_q <= s2_luma_q;
     s3_u_q <= s2_u_q;
     s3_v_q <= s2_v_q;
-    s3_top_u_q <= s2_top_u_q;
-    s3_slope_u_q <= slope_u;
-    s3_top_v_q <= s2_top_v_q;
-    s3_slope_v_q <= slope_v;
-    s3_top_c_q <= s2_top_c_q;
-    s3_slope_c_q <= slope_c;
+    s3_ut_q <= est_next[9:0];
+    s3_vt_q <= est_next[19:10];
+    s3_ct_q <= est_next[27:20];
   end
 
-  // Stage 4: round and shift
-  wire [24:0] sum_u = {s3_top_u_q[16], s3_top_u_q, 7'd0} + s3_slope_u_q + 25'd8192;
-  wire [24:0] sum_v = {s3_top_v_q[16], s3_top_v_q, 7'd0} + s3_slope_v_q + 25'd8192;
-  wire [22:0] sum_c = {1'b0, s3_top_c_q, 7'd0} + s3_slope_c_q + 23'd8192;
-
+  // Stage 4: output register
   reg        s4_valid_q;
   reg        s4_sof_q;
   reg        s4_eol_q;
@@ -694,9 +718,9 @@ module loupe_tile (
     s4_luma_q <= s3_luma_q;
     s4_u_q <= s3_u_q;
     s4_v_q <= s3_v_q;
-    s4_ut_q <= sum_u[23:14];
-    s4_vt_q <= sum_v[23:14];
-    s4_ct_q <= sum_c[21:14];
+    s4_ut_q <= s3_ut_q;
+    s4_vt_q <= s3_vt_q;
+    s4_ct_q <= s3_ct_q;
   end
 
   assign active_bank = active_bank_q;

@@ -39,35 +39,57 @@ module loupe_weight #(
   localparam W = K - 1;
   localparam integer EVEN_SHARE = 1024 / K;
 
-  // Confidence blend of pixel and tile chroma
-  function [9:0] blend;
+  // Confidence blend rows. The sum of the rows (conf[j] ? tile : pixel) << j and pixel is
+  // pixel * (256 - conf) + tile * conf. The constant row holds the rounding 128 and the 256
+  // that completes each inverted center row below.
+  function [199:0] blend_rows;
     input [9:0] pixel;
     input [9:0] tile;
     input [7:0] conf;
-    reg signed [19:0] pixel_s;
-    reg signed [19:0] tile_s;
-    reg signed [19:0] conf_s;
-    reg signed [19:0] mixed;
+    reg   [19:0] pick;
+    integer      j;
     begin
-      pixel_s = {{10{pixel[9]}}, pixel};
-      tile_s = {{10{tile[9]}}, tile};
-      conf_s = {12'd0, conf};
-      mixed = (pixel_s <<< 8) + (tile_s - pixel_s) * conf_s + 20'sd128;
-      blend = mixed[17:8];
+      for (j = 0; j < 8; j = j + 1) begin
+        pick = conf[j] ? {{10{tile[9]}}, tile} : {{10{pixel[9]}}, pixel};
+        blend_rows[20*j +: 20] = pick << j;
+      end
+      blend_rows[160 +: 20] = {{10{pixel[9]}}, pixel};
+      blend_rows[180 +: 20] = 20'd384;
     end
   endfunction
 
-  // Distance from a center along one axis
-  function [9:0] distance;
+  // Rows of the square of a 10-bit value, each cross product once at double weight,
+  // packed into six rows
+  function [125:0] square_rows;
     input [9:0] value;
-    input [9:0] center;
-    reg   [10:0] diff;
+    integer     i;
+    integer     j;
+    integer     column;
+    integer     row;
     begin
-      diff = {value[9], value} - {center[9], center};
-      if (diff[10])
-        distance = ~diff[9:0] + 10'd1;
-      else
-        distance = diff[9:0];
+      square_rows = 126'd0;
+      for (i = 0; i < 10; i = i + 1) begin
+        column = 2 * i;
+        row = (column > 10) ? i - (column - 10) : i;
+        square_rows[21*row + column] = value[i];
+        for (j = i + 1; j < 10; j = j + 1) begin
+          column = i + j + 1;
+          row = (column > 10) ? i - (column - 10) : i;
+          square_rows[21*row + column] = value[i] & value[j];
+        end
+      end
+    end
+  endfunction
+
+  // Distance rows of one axis. The difference arrives in two's complement, so the magnitude is
+  // its inverse plus the sign, and the square gains the row sign * (2 * inverse + 1).
+  function [146:0] distance_rows;
+    input [10:0] diff;
+    reg    [9:0] magnitude;
+    begin
+      magnitude = diff[9:0] ^ {10{diff[10]}};
+      distance_rows[125:0] = square_rows(magnitude);
+      distance_rows[146:126] = diff[10] ? {10'd0, magnitude, 1'b1} : 21'd0;
     end
   endfunction
 
@@ -85,52 +107,38 @@ module loupe_weight #(
     end
   endfunction
 
-  // One radix-8 restoring division step, returns three quotient bits and the new remainder
-  function [20:0] divide_step;
+  // One radix-4 restoring division step, returns two quotient bits and the new remainder
+  function [19:0] divide_step;
     input [17:0] rem;
-    input  [2:0] next_bits;
+    input  [1:0] next_bits;
     input [17:0] sum1;
     input [19:0] sum3;
-    input [20:0] sum5;
-    input [20:0] sum7;
-    reg   [20:0] trial;
-    reg   [21:0] less1;
-    reg   [21:0] less2;
-    reg   [21:0] less3;
-    reg   [21:0] less4;
-    reg   [21:0] less5;
-    reg   [21:0] less6;
-    reg   [21:0] less7;
+    reg   [19:0] trial;
+    reg   [20:0] less1;
+    reg   [20:0] less2;
+    reg   [20:0] less3;
+    reg          take0;
+    reg          take1;
+    reg          take2;
+    reg          take3;
     begin
       trial = {rem, next_bits};
-      less1 = {1'b0, trial} - {4'd0, sum1};
-      less2 = {1'b0, trial} - {3'd0, sum1, 1'b0};
-      less3 = {1'b0, trial} - {2'd0, sum3};
-      less4 = {1'b0, trial} - {2'd0, sum1, 2'd0};
-      less5 = {1'b0, trial} - {1'b0, sum5};
-      less6 = {1'b0, trial} - {1'b0, sum3, 1'b0};
-      less7 = {1'b0, trial} - {1'b0, sum7};
-      if (!less7[21])
-        divide_step = {3'd7, less7[17:0]};
-      else if (!less6[21])
-        divide_step = {3'd6, less6[17:0]};
-      else if (!less5[21])
-        divide_step = {3'd5, less5[17:0]};
-      else if (!less4[21])
-        divide_step = {3'd4, less4[17:0]};
-      else if (!less3[21])
-        divide_step = {3'd3, less3[17:0]};
-      else if (!less2[21])
-        divide_step = {3'd2, less2[17:0]};
-      else if (!less1[21])
-        divide_step = {3'd1, less1[17:0]};
-      else
-        divide_step = {3'd0, trial[17:0]};
+      less1 = {1'b0, trial} - {3'd0, sum1};
+      less2 = {1'b0, trial} - {2'd0, sum1, 1'b0};
+      less3 = {1'b0, trial} - {1'b0, sum3};
+      take3 = ~less3[20];
+      take2 = ~less2[20] & less3[20];
+      take1 = ~less1[20] & less2[20];
+      take0 = less1[20];
+      divide_step[19:18] = {~less2[20], take3 | take1};
+      divide_step[17:0] = ({18{take3}} & less3[17:0]) | ({18{take2}} & less2[17:0])
+        | ({18{take1}} & less1[17:0]) | ({18{take0}} & trial[17:0]);
     end
   endfunction
 
-  // Active settings, taken when the swap pixel enters stage 1. The distance shift is used in
-  // stage 4, so it travels with each pixel from stage 1 to keep earlier pixels on the old value.
+  // Active settings, taken when the swap pixel enters stage 1. That pixel already measures
+  // against the staged centers, and the distance shift travels with each pixel from stage 2 to
+  // keep earlier pixels on the old value.
   reg  [K*10-1:0] cu_q;
   reg  [K*10-1:0] cv_q;
   reg       [3:0] dist_shift_q;
@@ -154,6 +162,10 @@ module loupe_weight #(
       dist_shift_q <= cfg_dist_shift;
     end
   end
+
+  wire            swap_in = tl_valid & tl_swap;
+  wire [K*10-1:0] cu_use = swap_in ? cfg_cu : cu_q;
+  wire [K*10-1:0] cv_use = swap_in ? cfg_cv : cv_q;
 
   // Exponent table
   wire [64*16-1:0] exp_flat;
@@ -184,16 +196,80 @@ module loupe_weight #(
 
   assign exp_rdata = exp_flat[tab_ridx*16 +: 16];
 
-  // Stage 1: blended chroma
-  reg        s1_valid_q;
-  reg        s1_sof_q;
-  reg        s1_eol_q;
-  reg        s1_swap_q;
-  reg [10:0] s1_x_q;
-  reg [11:0] s1_y_q;
-  reg [11:0] s1_luma_q;
-  reg  [9:0] s1_ub_q;
-  reg  [9:0] s1_vb_q;
+  // Stage 1: blended chroma minus each center
+  // The blend stays in carry-save form and takes one more carry-save level per center, so the
+  // stage ends in one carry-propagate adder per difference.
+  reg          s1_valid_q;
+  reg          s1_sof_q;
+  reg          s1_eol_q;
+  reg          s1_swap_q;
+  reg   [10:0] s1_x_q;
+  reg   [11:0] s1_y_q;
+  reg   [11:0] s1_luma_q;
+  reg [K*11-1:0] s1_du_q;
+  reg [K*11-1:0] s1_dv_q;
+
+  wire [19:0] blend_u_sum;
+  wire [19:0] blend_u_carry;
+  wire [19:0] blend_v_sum;
+  wire [19:0] blend_v_carry;
+
+  loupe_csa_tree #(
+    .ROWS(10),
+    .WIDTH(20)
+  ) u_blend_u_tree (
+    .rows(blend_rows(tl_u, tl_ut, tl_ct)),
+    .sum(blend_u_sum),
+    .carry(blend_u_carry)
+  );
+
+  loupe_csa_tree #(
+    .ROWS(10),
+    .WIDTH(20)
+  ) u_blend_v_tree (
+    .rows(blend_rows(tl_v, tl_vt, tl_ct)),
+    .sum(blend_v_sum),
+    .carry(blend_v_carry)
+  );
+
+  wire [K*11-1:0] du_next;
+  wire [K*11-1:0] dv_next;
+
+  generate
+    for (i = 0; i < K; i = i + 1) begin : g_center
+      wire  [9:0] cu = cu_use[i*10 +: 10];
+      wire  [9:0] cv = cv_use[i*10 +: 10];
+      wire [19:0] cu_row = {~{{2{cu[9]}}, cu}, 8'd0};
+      wire [19:0] cv_row = {~{{2{cv[9]}}, cv}, 8'd0};
+      wire [19:0] u_sum;
+      wire [19:0] u_carry;
+      wire [19:0] v_sum;
+      wire [19:0] v_carry;
+
+      loupe_csa_tree #(
+        .ROWS(3),
+        .WIDTH(20)
+      ) u_u_tree (
+        .rows({cu_row, blend_u_carry, blend_u_sum}),
+        .sum(u_sum),
+        .carry(u_carry)
+      );
+
+      loupe_csa_tree #(
+        .ROWS(3),
+        .WIDTH(20)
+      ) u_v_tree (
+        .rows({cv_row, blend_v_carry, blend_v_sum}),
+        .sum(v_sum),
+        .carry(v_carry)
+      );
+
+      wire [19:0] u_total = u_sum + u_carry;
+      wire [19:0] v_total = v_sum + v_carry;
+      assign du_next[i*11 +: 11] = u_total[18:8];
+      assign dv_next[i*11 +: 11] = v_total[18:8];
+    end
+  endgenerate
 
   wire s1_gclk;
   loupe_icg u_s1_icg (
@@ -217,11 +293,13 @@ module loupe_weight #(
     s1_x_q <= tl_x;
     s1_y_q <= tl_y;
     s1_luma_q <= tl_luma;
-    s1_ub_q <= blend(tl_u, tl_ut, tl_ct);
-    s1_vb_q <= blend(tl_v, tl_vt, tl_ct);
+    s1_du_q <= du_next;
+    s1_dv_q <= dv_next;
   end
 
-  // Stage 2: distances to the centers
+  // Stage 2: squared distances
+  // The final adder is split across the stage boundary. This stage adds the low bits, and the
+  // lookup stage adds the high bits with the carry out of the low ones.
   reg          s2_valid_q;
   reg          s2_sof_q;
   reg          s2_eol_q;
@@ -230,16 +308,36 @@ module loupe_weight #(
   reg   [11:0] s2_y_q;
   reg   [11:0] s2_luma_q;
   reg    [3:0] s2_shift_q;
-  reg [K*10-1:0] s2_du_q;
-  reg [K*10-1:0] s2_dv_q;
+  reg [K*11-1:0] s2_dist_low_q;
+  reg [K*10-1:0] s2_dist_sum_q;
+  reg [K*10-1:0] s2_dist_carry_q;
+  reg    [K-1:0] s2_dist_cin_q;
 
-  wire [K*10-1:0] du_next;
-  wire [K*10-1:0] dv_next;
+  wire [K*11-1:0] dist_low_next;
+  wire [K*10-1:0] dist_sum_next;
+  wire [K*10-1:0] dist_carry_next;
+  wire    [K-1:0] dist_cin_next;
 
   generate
-    for (i = 0; i < K; i = i + 1) begin : g_distance
-      assign du_next[i*10 +: 10] = distance(s1_ub_q, cu_q[i*10 +: 10]);
-      assign dv_next[i*10 +: 10] = distance(s1_vb_q, cv_q[i*10 +: 10]);
+    for (i = 0; i < K; i = i + 1) begin : g_square
+      wire [20:0] sum;
+      wire [20:0] carry;
+      wire [11:0] low;
+
+      loupe_csa_tree #(
+        .ROWS(14),
+        .WIDTH(21)
+      ) u_tree (
+        .rows({distance_rows(s1_dv_q[i*11 +: 11]), distance_rows(s1_du_q[i*11 +: 11])}),
+        .sum(sum),
+        .carry(carry)
+      );
+
+      assign low = {1'b0, sum[10:0]} + {1'b0, carry[10:0]};
+      assign dist_low_next[i*11 +: 11] = low[10:0];
+      assign dist_cin_next[i] = low[11];
+      assign dist_sum_next[i*10 +: 10] = sum[20:11];
+      assign dist_carry_next[i*10 +: 10] = carry[20:11];
     end
   endgenerate
 
@@ -266,11 +364,13 @@ module loupe_weight #(
     s2_y_q <= s1_y_q;
     s2_luma_q <= s1_luma_q;
     s2_shift_q <= dist_shift_q;
-    s2_du_q <= du_next;
-    s2_dv_q <= dv_next;
+    s2_dist_low_q <= dist_low_next;
+    s2_dist_sum_q <= dist_sum_next;
+    s2_dist_carry_q <= dist_carry_next;
+    s2_dist_cin_q <= dist_cin_next;
   end
 
-  // Stage 3: squared distances
+  // Stage 3: exponent table lookup
   reg          s3_valid_q;
   reg          s3_sof_q;
   reg          s3_eol_q;
@@ -278,16 +378,15 @@ module loupe_weight #(
   reg   [10:0] s3_x_q;
   reg   [11:0] s3_y_q;
   reg   [11:0] s3_luma_q;
-  reg    [3:0] s3_shift_q;
-  reg [K*21-1:0] s3_dist2_q;
+  reg [K*16-1:0] s3_e_q;
 
-  wire [K*21-1:0] dist2_next;
+  wire [K*16-1:0] e_next;
 
   generate
-    for (i = 0; i < K; i = i + 1) begin : g_square
-      wire [9:0] du = s2_du_q[i*10 +: 10];
-      wire [9:0] dv = s2_dv_q[i*10 +: 10];
-      assign dist2_next[i*21 +: 21] = du * du + dv * dv;
+    for (i = 0; i < K; i = i + 1) begin : g_lookup
+      wire  [9:0] high = s2_dist_sum_q[i*10 +: 10] + s2_dist_carry_q[i*10 +: 10] + {9'd0, s2_dist_cin_q[i]};
+      wire  [5:0] index = table_index({high, s2_dist_low_q[i*11 +: 11]}, s2_shift_q);
+      assign e_next[i*16 +: 16] = exp_flat[index*16 +: 16];
     end
   endgenerate
 
@@ -313,11 +412,12 @@ module loupe_weight #(
     s3_x_q <= s2_x_q;
     s3_y_q <= s2_y_q;
     s3_luma_q <= s2_luma_q;
-    s3_shift_q <= s2_shift_q;
-    s3_dist2_q <= dist2_next;
+    s3_e_q <= e_next;
   end
 
-  // Stage 4: exponent table lookup
+  // Stage 4: sum, three times the sum, and the rounded numerators
+  // Twice a numerator is e * 2048 + S - S[0], so each numerator is one carry-save tree over the
+  // sum rows, with the parity of the exponents standing for S[0].
   reg          s4_valid_q;
   reg          s4_sof_q;
   reg          s4_eol_q;
@@ -325,14 +425,70 @@ module loupe_weight #(
   reg   [10:0] s4_x_q;
   reg   [11:0] s4_y_q;
   reg   [11:0] s4_luma_q;
-  reg [K*16-1:0] s4_e_q;
+  reg   [17:0] s4_sum_q;
+  reg   [19:0] s4_sum3_q;
+  reg [W*27-1:0] s4_num_q;
 
-  wire [K*16-1:0] e_next;
+  wire   [K*28-1:0] sum_rows;
+  wire [2*K*20-1:0] sum3_rows;
+  wire      [K-1:0] low_bits;
 
   generate
-    for (i = 0; i < K; i = i + 1) begin : g_lookup
-      wire [5:0] index = table_index(s3_dist2_q[i*21 +: 21], s3_shift_q);
-      assign e_next[i*16 +: 16] = exp_flat[index*16 +: 16];
+    for (i = 0; i < K; i = i + 1) begin : g_sum_rows
+      wire [15:0] e = s3_e_q[i*16 +: 16];
+      assign sum_rows[i*28 +: 28] = {12'd0, e};
+      assign sum3_rows[2*i*20 +: 20] = {4'd0, e};
+      assign sum3_rows[(2*i+1)*20 +: 20] = {3'd0, e, 1'b0};
+      assign low_bits[i] = e[0];
+    end
+  endgenerate
+
+  wire [27:0] sum_sum;
+  wire [27:0] sum_carry;
+  wire [19:0] sum3_sum;
+  wire [19:0] sum3_carry;
+  wire [27:0] parity_row = {28{^low_bits}};
+
+  loupe_csa_tree #(
+    .ROWS(K),
+    .WIDTH(28)
+  ) u_sum_tree (
+    .rows(sum_rows),
+    .sum(sum_sum),
+    .carry(sum_carry)
+  );
+
+  loupe_csa_tree #(
+    .ROWS(2 * K),
+    .WIDTH(20)
+  ) u_sum3_tree (
+    .rows(sum3_rows),
+    .sum(sum3_sum),
+    .carry(sum3_carry)
+  );
+
+  wire [27:0] sum_next = sum_sum + sum_carry;
+  wire [19:0] sum3_next = sum3_sum + sum3_carry;
+  wire [W*27-1:0] num_next;
+
+  generate
+    for (i = 0; i < W; i = i + 1) begin : g_num
+      wire [27:0] e_row = {1'b0, s3_e_q[i*16 +: 16], 11'd0};
+      wire [27:0] sum;
+      wire [27:0] carry;
+      wire [27:0] twice;
+
+      loupe_csa_tree #(
+        .ROWS(4),
+        .WIDTH(28)
+      ) u_tree (
+        .rows({parity_row, e_row, sum_carry, sum_sum}),
+        .sum(sum),
+        .carry(carry)
+      );
+
+      assign twice = sum + carry;
+      assign num_next[i*27 +: 27] = twice[27:1];
     end
   endgenerate
 
@@ -358,10 +514,14 @@ module loupe_weight #(
     s4_x_q <= s3_x_q;
     s4_y_q <= s3_y_q;
     s4_luma_q <= s3_luma_q;
-    s4_e_q <= e_next;
+    s4_sum_q <= sum_next[17:0];
+    s4_sum3_q <= sum3_next;
+    s4_num_q <= num_next;
   end
 
-  // Stage 5: sum, its odd multiples for the radix-8 steps, and the rounded numerators
+  // Stage 5: saturation check and quotient bits 9 and 8. A numerator of 1024 times the sum or
+  // more saturates to 1023. Any other quotient fits in ten bits, and the numerator's upper bits
+  // are the first remainder.
   reg          s5_valid_q;
   reg          s5_sof_q;
   reg          s5_eol_q;
@@ -369,39 +529,27 @@ module loupe_weight #(
   reg   [10:0] s5_x_q;
   reg   [11:0] s5_y_q;
   reg   [11:0] s5_luma_q;
+  reg          s5_zero_q;
   reg   [17:0] s5_sum_q;
   reg   [19:0] s5_sum3_q;
-  reg   [20:0] s5_sum5_q;
-  reg   [20:0] s5_sum7_q;
-  reg [W*27-1:0] s5_num_q;
+  reg [W*18-1:0] s5_rem_q;
+  reg  [W*8-1:0] s5_low_q;
+  reg  [W*2-1:0] s5_quot_q;
+  reg    [W-1:0] s5_full_q;
 
-  wire [K*21-1:0] sum1_part;
-  wire [K*21-1:0] sum3_part;
-  wire [K*21-1:0] sum5_part;
-  wire [K*21-1:0] sum7_part;
-  wire     [20:0] sum1_all = sum1_part[(K-1)*21 +: 21];
-  wire [W*27-1:0] num_next;
+  wire [W*18-1:0] s5_rem_next;
+  wire  [W*8-1:0] s5_low_next;
+  wire  [W*2-1:0] s5_quot_next;
+  wire    [W-1:0] s5_full_next;
 
   generate
-    for (i = 0; i < K; i = i + 1) begin : g_sum
-      wire [20:0] e1 = {5'd0, s4_e_q[i*16 +: 16]};
-      wire [20:0] e3 = {4'd0, s4_e_q[i*16 +: 16], 1'b0} + e1;
-      wire [20:0] e5 = {3'd0, s4_e_q[i*16 +: 16], 2'd0} + e1;
-      wire [20:0] e7 = {2'd0, s4_e_q[i*16 +: 16], 3'd0} - e1;
-      if (i == 0) begin : g_first
-        assign sum1_part[20:0] = e1;
-        assign sum3_part[20:0] = e3;
-        assign sum5_part[20:0] = e5;
-        assign sum7_part[20:0] = e7;
-      end else begin : g_next
-        assign sum1_part[i*21 +: 21] = sum1_part[(i-1)*21 +: 21] + e1;
-        assign sum3_part[i*21 +: 21] = sum3_part[(i-1)*21 +: 21] + e3;
-        assign sum5_part[i*21 +: 21] = sum5_part[(i-1)*21 +: 21] + e5;
-        assign sum7_part[i*21 +: 21] = sum7_part[(i-1)*21 +: 21] + e7;
-      end
-    end
-    for (i = 0; i < W; i = i + 1) begin : g_num
-      assign num_next[i*27 +: 27] = {1'b0, s4_e_q[i*16 +: 16], 10'd0} + {10'd0, sum1_all[17:1]};
+    for (i = 0; i < W; i = i + 1) begin : g_div5
+      wire [26:0] num = s4_num_q[i*27 +: 27];
+      wire [19:0] step = divide_step({1'b0, num[26:10]}, num[9:8], s4_sum_q, s4_sum3_q);
+      assign s5_rem_next[i*18 +: 18] = step[17:0];
+      assign s5_low_next[i*8 +: 8] = num[7:0];
+      assign s5_quot_next[i*2 +: 2] = step[19:18];
+      assign s5_full_next[i] = ({1'b0, num[26:10]} >= s4_sum_q);
     end
   endgenerate
 
@@ -427,16 +575,16 @@ module loupe_weight #(
     s5_x_q <= s4_x_q;
     s5_y_q <= s4_y_q;
     s5_luma_q <= s4_luma_q;
-    s5_sum_q <= sum1_all[17:0];
-    s5_sum3_q <= sum3_part[(K-1)*21 +: 20];
-    s5_sum5_q <= sum5_part[(K-1)*21 +: 21];
-    s5_sum7_q <= sum7_part[(K-1)*21 +: 21];
-    s5_num_q <= num_next;
+    s5_zero_q <= (s4_sum_q == 18'd0);
+    s5_sum_q <= s4_sum_q;
+    s5_sum3_q <= s4_sum3_q;
+    s5_rem_q <= s5_rem_next;
+    s5_low_q <= s5_low_next;
+    s5_quot_q <= s5_quot_next;
+    s5_full_q <= s5_full_next;
   end
 
-  // Stage 6: saturation check and quotient bits 9 to 7. A numerator of 1024 times the sum or more
-  // saturates to 1023. Any other quotient fits in ten bits, and the numerator's upper bits are the
-  // first remainder.
+  // Stage 6: quotient bits 7 and 6
   reg          s6_valid_q;
   reg          s6_sof_q;
   reg          s6_eol_q;
@@ -444,28 +592,25 @@ module loupe_weight #(
   reg   [10:0] s6_x_q;
   reg   [11:0] s6_y_q;
   reg   [11:0] s6_luma_q;
+  reg          s6_zero_q;
   reg   [17:0] s6_sum_q;
   reg   [19:0] s6_sum3_q;
-  reg   [20:0] s6_sum5_q;
-  reg   [20:0] s6_sum7_q;
   reg [W*18-1:0] s6_rem_q;
-  reg  [W*7-1:0] s6_low_q;
-  reg  [W*3-1:0] s6_quot_q;
+  reg  [W*6-1:0] s6_low_q;
+  reg  [W*4-1:0] s6_quot_q;
   reg    [W-1:0] s6_full_q;
 
   wire [W*18-1:0] s6_rem_next;
-  wire  [W*7-1:0] s6_low_next;
-  wire  [W*3-1:0] s6_quot_next;
-  wire    [W-1:0] s6_full_next;
+  wire  [W*6-1:0] s6_low_next;
+  wire  [W*4-1:0] s6_quot_next;
 
   generate
     for (i = 0; i < W; i = i + 1) begin : g_div6
-      wire [26:0] num = s5_num_q[i*27 +: 27];
-      wire [20:0] step = divide_step({1'b0, num[26:10]}, num[9:7], s5_sum_q, s5_sum3_q, s5_sum5_q, s5_sum7_q);
+      wire  [7:0] low = s5_low_q[i*8 +: 8];
+      wire [19:0] step = divide_step(s5_rem_q[i*18 +: 18], low[7:6], s5_sum_q, s5_sum3_q);
       assign s6_rem_next[i*18 +: 18] = step[17:0];
-      assign s6_low_next[i*7 +: 7] = num[6:0];
-      assign s6_quot_next[i*3 +: 3] = step[20:18];
-      assign s6_full_next[i] = ({1'b0, num[26:10]} >= s5_sum_q);
+      assign s6_low_next[i*6 +: 6] = low[5:0];
+      assign s6_quot_next[i*4 +: 4] = {s5_quot_q[i*2 +: 2], step[19:18]};
     end
   endgenerate
 
@@ -491,17 +636,16 @@ module loupe_weight #(
     s6_x_q <= s5_x_q;
     s6_y_q <= s5_y_q;
     s6_luma_q <= s5_luma_q;
+    s6_zero_q <= s5_zero_q;
     s6_sum_q <= s5_sum_q;
     s6_sum3_q <= s5_sum3_q;
-    s6_sum5_q <= s5_sum5_q;
-    s6_sum7_q <= s5_sum7_q;
     s6_rem_q <= s6_rem_next;
     s6_low_q <= s6_low_next;
     s6_quot_q <= s6_quot_next;
-    s6_full_q <= s6_full_next;
+    s6_full_q <= s5_full_q;
   end
 
-  // Stage 7: quotient bits 6 to 4
+  // Stage 7: quotient bits 5 and 4
   reg          s7_valid_q;
   reg          s7_sof_q;
   reg          s7_eol_q;
@@ -509,10 +653,9 @@ module loupe_weight #(
   reg   [10:0] s7_x_q;
   reg   [11:0] s7_y_q;
   reg   [11:0] s7_luma_q;
+  reg          s7_zero_q;
   reg   [17:0] s7_sum_q;
   reg   [19:0] s7_sum3_q;
-  reg   [20:0] s7_sum5_q;
-  reg   [20:0] s7_sum7_q;
   reg [W*18-1:0] s7_rem_q;
   reg  [W*4-1:0] s7_low_q;
   reg  [W*6-1:0] s7_quot_q;
@@ -524,11 +667,11 @@ module loupe_weight #(
 
   generate
     for (i = 0; i < W; i = i + 1) begin : g_div7
-      wire  [6:0] low = s6_low_q[i*7 +: 7];
-      wire [20:0] step = divide_step(s6_rem_q[i*18 +: 18], low[6:4], s6_sum_q, s6_sum3_q, s6_sum5_q, s6_sum7_q);
+      wire  [5:0] low = s6_low_q[i*6 +: 6];
+      wire [19:0] step = divide_step(s6_rem_q[i*18 +: 18], low[5:4], s6_sum_q, s6_sum3_q);
       assign s7_rem_next[i*18 +: 18] = step[17:0];
       assign s7_low_next[i*4 +: 4] = low[3:0];
-      assign s7_quot_next[i*6 +: 6] = {s6_quot_q[i*3 +: 3], step[20:18]};
+      assign s7_quot_next[i*6 +: 6] = {s6_quot_q[i*4 +: 4], step[19:18]};
     end
   endgenerate
 
@@ -554,17 +697,16 @@ module loupe_weight #(
     s7_x_q <= s6_x_q;
     s7_y_q <= s6_y_q;
     s7_luma_q <= s6_luma_q;
+    s7_zero_q <= s6_zero_q;
     s7_sum_q <= s6_sum_q;
     s7_sum3_q <= s6_sum3_q;
-    s7_sum5_q <= s6_sum5_q;
-    s7_sum7_q <= s6_sum7_q;
     s7_rem_q <= s7_rem_next;
     s7_low_q <= s7_low_next;
     s7_quot_q <= s7_quot_next;
     s7_full_q <= s6_full_q;
   end
 
-  // Stage 8: quotient bits 3 to 1
+  // Stage 8: quotient bits 3 and 2
   reg          s8_valid_q;
   reg          s8_sof_q;
   reg          s8_eol_q;
@@ -572,23 +714,25 @@ module loupe_weight #(
   reg   [10:0] s8_x_q;
   reg   [11:0] s8_y_q;
   reg   [11:0] s8_luma_q;
+  reg          s8_zero_q;
   reg   [17:0] s8_sum_q;
+  reg   [19:0] s8_sum3_q;
   reg [W*18-1:0] s8_rem_q;
-  reg    [W-1:0] s8_low_q;
-  reg  [W*9-1:0] s8_quot_q;
+  reg  [W*2-1:0] s8_low_q;
+  reg  [W*8-1:0] s8_quot_q;
   reg    [W-1:0] s8_full_q;
 
   wire [W*18-1:0] s8_rem_next;
-  wire    [W-1:0] s8_low_next;
-  wire  [W*9-1:0] s8_quot_next;
+  wire  [W*2-1:0] s8_low_next;
+  wire  [W*8-1:0] s8_quot_next;
 
   generate
     for (i = 0; i < W; i = i + 1) begin : g_div8
       wire  [3:0] low = s7_low_q[i*4 +: 4];
-      wire [20:0] step = divide_step(s7_rem_q[i*18 +: 18], low[3:1], s7_sum_q, s7_sum3_q, s7_sum5_q, s7_sum7_q);
+      wire [19:0] step = divide_step(s7_rem_q[i*18 +: 18], low[3:2], s7_sum_q, s7_sum3_q);
       assign s8_rem_next[i*18 +: 18] = step[17:0];
-      assign s8_low_next[i] = low[0];
-      assign s8_quot_next[i*9 +: 9] = {s7_quot_q[i*6 +: 6], step[20:18]};
+      assign s8_low_next[i*2 +: 2] = low[1:0];
+      assign s8_quot_next[i*8 +: 8] = {s7_quot_q[i*6 +: 6], step[19:18]};
     end
   endgenerate
 
@@ -614,14 +758,16 @@ module loupe_weight #(
     s8_x_q <= s7_x_q;
     s8_y_q <= s7_y_q;
     s8_luma_q <= s7_luma_q;
+    s8_zero_q <= s7_zero_q;
     s8_sum_q <= s7_sum_q;
+    s8_sum3_q <= s7_sum3_q;
     s8_rem_q <= s8_rem_next;
     s8_low_q <= s8_low_next;
     s8_quot_q <= s8_quot_next;
     s8_full_q <= s7_full_q;
   end
 
-  // Stage 9: last quotient bit, saturation and the zero sum share
+  // Stage 9: quotient bits 1 and 0, saturation and the zero sum share
   reg          s9_valid_q;
   reg          s9_sof_q;
   reg          s9_eol_q;
@@ -632,14 +778,12 @@ module loupe_weight #(
   reg [W*10-1:0] s9_w_q;
 
   wire [W*10-1:0] w_next;
-  wire            sum_zero = (s8_sum_q == 18'd0);
 
   generate
     for (i = 0; i < W; i = i + 1) begin : g_div9
-      wire [18:0] trial = {s8_rem_q[i*18 +: 18], s8_low_q[i]};
-      wire        last_bit = (trial >= {1'b0, s8_sum_q});
-      wire  [9:0] quot = {s8_quot_q[i*9 +: 9], last_bit};
-      assign w_next[i*10 +: 10] = sum_zero ? EVEN_SHARE[9:0] : (s8_full_q[i] ? 10'd1023 : quot);
+      wire [19:0] step = divide_step(s8_rem_q[i*18 +: 18], s8_low_q[i*2 +: 2], s8_sum_q, s8_sum3_q);
+      wire  [9:0] quot = {s8_quot_q[i*8 +: 8], step[19:18]};
+      assign w_next[i*10 +: 10] = s8_zero_q ? EVEN_SHARE[9:0] : (s8_full_q[i] ? 10'd1023 : quot);
     end
   endgenerate
 
