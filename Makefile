@@ -1,0 +1,124 @@
+# Loupe-AWB build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP ?= loupe_awb
+BUILD ?= build/flow
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+endif
+
+SYNTH_SCRIPT ?= flow/synth.tcl
+SYNTH_PERIOD_PS ?= 1176
+SDC ?= constraints/func.sdc
+
+# Power grid strap pitches in um
+# The M7 pitch must be a multiple of the 0.192 um period of the reserved tracks.
+PDN_M7_PITCH ?= 9.984
+PDN_M8_PITCH ?= 10.0
+PDN_M9_PITCH ?= 10.0
+
+# Target placement density
+PLACE_DENSITY ?= 0.62
+
+export TOP BUILD THREADS FLOW_HOME SYNTH_PERIOD_PS PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH PLACE_DENSITY
+export SDC_FILE := $(SDC)
+export SYNTH_NETLIST := $(BUILD)/synth.v
+
+OPENROAD := openroad -no_splash -threads $(THREADS) -exit
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl
+
+.PHONY: synth floorplan pdn scan place check-floorplan clean FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_place.odb $(BUILD)/place.png
+
+# Write a stage's input hash, and touch the stamp only when the hash changes
+# Make compares dates, so a stage reruns only when the content of its inputs or settings has changed.
+define stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@{ echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one stage and time it
+define run_stage
+	@echo "make: $(1) started"
+	@start=$$(date +%s); \
+	$(OPENROAD) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	echo "make: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/runtime.txt
+endef
+
+# Synthesis
+$(BUILD)/1_synth.sha: $(RTL_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call stamp,$^,$(TOP) $(SYNTH_PERIOD_PS) $(RTL_FILES))
+
+$(SYNTH_NETLIST): $(BUILD)/1_synth.sha
+	@echo "make: synth started"
+	@start=$$(date +%s); \
+	RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD) yosys -c $(SYNTH_SCRIPT) 2>&1 | tee $(BUILD)/logs/1_synth.log && \
+	echo "make: synth took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/runtime.txt
+
+# Floorplan
+$(BUILD)/2_floorplan.sha: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(TOP))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha
+	$(call run_stage,2_floorplan,flow/floorplan.tcl)
+
+# Power grid
+$(BUILD)/3_pdn.sha: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(PDN_M7_PITCH) $(PDN_M8_PITCH) $(PDN_M9_PITCH))
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha
+	$(call run_stage,3_pdn,flow/pdn.tcl)
+
+# Scan flop swap
+$(BUILD)/4_scan.sha: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,)
+
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.sha
+	$(call run_stage,4_scan,flow/scan.tcl)
+
+# Global and detailed placement
+$(BUILD)/5_place.sha: $(BUILD)/4_scan.odb $(SDC) flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(SDC) $(PLACE_DENSITY))
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.sha
+	$(call run_stage,5_place,flow/place.tcl)
+
+# Picture of the placed layout
+$(BUILD)/place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py
+	$(OPENROAD) flow/image.tcl 2>&1 | tee $(BUILD)/logs/place_image.log
+	klayout -b -r flow/image.py 2>&1 | tee -a $(BUILD)/logs/place_image.log
+
+# Floorplan and scan checks on the placed design
+check-floorplan: $(BUILD)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD)
+
+# Continuous integration: model, bench with coverage and mutants, the bench at K = 3 and 4, the flow through placement
+# and its checks, and the early sign-off run on the placed database
+.PHONY: ci bench
+ci:
+	scripts/ci.sh
+
+# The sign-off function checks on the RTL
+bench:
+	signoff run signoff/loupe_awb.toml --only lock,design,bench,coverage,mutants
+
+# The bench at another K, from a copy of the RTL
+bench-k%:
+	tests/run_bench_k.sh $*

@@ -1,0 +1,115 @@
+# Loupe-AWB flow settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD)
+set top_name $::env(TOP)
+file mkdir $build_dir/reports
+
+# Threads
+set_thread_count $::env(THREADS)
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_256x32 fakeram_256x64}
+set macro_lefs [lmap name $macro_masters {string cat $platform_dir/lef/$name.lef}]
+
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach name $macro_masters {
+  lappend slow_libs $lib_dir/$name.lib
+}
+
+# Cells the tools must not pick
+# Flops and clock gates stay LVT, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* *DFF*_SL SDF*_SL ICG*_SL}
+
+# Floorplan
+set target_utilization 0.53
+set outline_aspect 1.5
+set core_margin 2.16
+set macro_halo 1.08
+set grid_channel 6.48
+set line_channel 8.64
+set tap_distance 25
+
+# Pins
+set pin_side_layer M4
+set pin_south_layer M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set reserved_layer M7
+set reserved_period 3
+set reserved_width 0.024
+
+# Cells the flow adds
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+set scan_tie_cell scan_tie_low
+set scan_tie_net scan_tie_low_net
+set plain_flop_pattern {DFFHQNx*_ASAP7_75t_L}
+set scan_flop_pattern {SDFHx*_ASAP7_75t_L}
+
+# Read the kit
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# The kit's Liberty has timing groups on a few output pins, which the reader warns about and skips.
+proc read_kit_liberty {} {
+  suppress_message STA 1212
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Set layer parasitics from the kit
+# Signal wires are estimated on the mean of M2 to M6, and clock wires on M5, where the tree is routed.
+proc set_kit_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -signal -layers {M2 M3 M4 M5 M6}
+  set_wire_rc -clock -layer M5
+}
+
+# Place the pins on their edges
+# Pixel input goes on the west edge and pixel output on the east edge on M4, everything else on the south edge on M5.
+# Within its edge each pin goes where its cells are.
+proc place_block_pins {} {
+  set west {}
+  set east {}
+  set south {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    } elseif {[string match pix_in_* $name]} {
+      lappend west $name
+    } elseif {[string match pix_out_* $name]} {
+      lappend east $name
+    } elseif {[regexp {^(s_axi_|scan_)|^(clk|axi_clk|rst_n|axi_rst_n)$} $name]} {
+      lappend south $name
+    } else {
+      utl::error FLW 104 "Port $name belongs to no edge."
+    }
+  }
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  set_io_pin_constraint -pin_names $south -region bottom:*
+  place_pins -hor_layers $::pin_side_layer -ver_layers $::pin_south_layer -corner_avoidance 4 -min_distance 2 \
+    -min_distance_in_tracks
+}
