@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Figures are at
+SS with 5% OCV in ``func`` mode; before the clock tree, clocks are ideal and
+hold is only indicative. Overflow and DRC need global and detailed routing,
+which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - K
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - Trial synthesis (``01_trial_k.rst``)
+     - 4bf12ce (RTL of 23:05)
+     - 2, 3, 4
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 51,132 / 66,519 / 82,435
+     - 6,657 / 8,456 / 10,306
+   * - Trial placement (``01_trial_k.rst``)
+     - 4bf12ce (RTL of 23:05)
+     - 3
+     - detailed placement
+     - -116.6
+     - -1028
+     - +11.4
+     - --
+     - --
+     - 67,506
+     - 9,887 (placed)
+   * - Placement, slew repair only (``02_placement.rst``)
+     - cf6b642
+     - 2
+     - detailed placement
+     - -77.8
+     - -2732.5
+     - +11.0
+     - --
+     - --
+     - 49,657
+     - 10,647 (with macros)
+   * - Placement, setup repair (``02_placement.rst``)
+     - 18a97c7
+     - 2
+     - detailed placement
+     - +34.8
+     - 0
+     - +11.0
+     - --
+     - --
+     - 49,660
+     - 10,647 (with macros)
