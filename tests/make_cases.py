@@ -2,6 +2,7 @@
 # Loupe-AWB bench case generator
 
 import copy
+import functools
 import math
 import os
 import random
@@ -10,7 +11,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from loupe_awb_model import LoupeAwb  # noqa: E402
+from loupe_awb_model import (LoupeAwb, MASK_CENTER, MASK_EDGE, MASK_EXP, MASK_GEOMETRY,  # noqa: E402
+                             MASK_MATRIX, MASK_SHIFTS, front, gain)
 
 K_VALUES = (2, 3, 4)
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -536,6 +538,64 @@ def probe_chroma(colours):
     return [(t["u"], t["v"]) for t in traces]
 
 
+@functools.lru_cache(maxsize=None)
+def diagonal_colours(bright_max=1800):
+    """For every chroma code c, a colour (r, g, r) with u = v = c, its brighter channel at most bright_max
+    and its dimmer one as bright as possible, so that the gains don't clip."""
+    best = {}
+    for bright in range(bright_max - 300, bright_max + 1):
+        for dim in range(bright + 1):
+            for colour in ((dim, bright, dim), (bright, dim, bright)):
+                _, u, v = front(*colour)
+                assert u == v
+                if u not in best or dim > min(best[u]):
+                    best[u] = colour
+    assert sorted(best) == list(range(-512, 512))
+    return best
+
+
+def squarer_faults(difference):
+    """Each partial product of one distance squarer as (name, column, value) for an 11-bit difference. The
+    squarer takes the inverse of a negative difference and adds a row of twice that inverse plus 1."""
+    magnitude = (difference & 0x3FF) ^ (0x3FF if difference < 0 else 0)
+    bits = [(magnitude >> i) & 1 for i in range(10)]
+    for i in range(10):
+        yield f"square {i}", 2 * i, bits[i]
+        for j in range(i + 1, 10):
+            yield f"product {i} {j}", i + j + 1, bits[i] & bits[j]
+    sign_row = (magnitude << 1 | 1) if difference < 0 else 0
+    for column in range(11):
+        yield f"sign row {column}", column, (sign_row >> column) & 1
+
+
+def weights_from_indices(indices, exp_table):
+    e = [exp_table[i] for i in indices]
+    total = sum(e)
+    if total == 0:
+        return [1024 // len(e)] * (len(e) - 1)
+    return [min((value * 1024 + (total >> 1)) // total, 1023) for value in e[:-1]]
+
+
+def squarer_faults_missed(records, K, matrices, exp_table):
+    """Partial products of any center's squarers that, stuck at 0 or at 1, would change no output pixel of
+    the records (difference on both axes, distance shift, colour). Smoothing must be off."""
+    missed = set((k, name, stuck) for k in range(K) for name, _, _ in squarer_faults(0) for stuck in (0, 1))
+    for difference, shift, colour in records:
+        distance = 2 * difference * difference
+        indices = [min(distance >> shift, 63)] * K
+        good = gain(weights_from_indices(indices, exp_table), matrices, *colour)[2]
+        for name, column, value in squarer_faults(difference):
+            stuck = 1 - value
+            if not any((k, name, stuck) in missed for k in range(K)):
+                continue
+            wrong = min((distance + ((stuck - value) << column)) >> shift, 63)
+            for k in range(K):
+                faulty = indices[:k] + [wrong] + indices[k + 1:]
+                if gain(weights_from_indices(faulty, exp_table), matrices, *colour)[2] != good:
+                    missed.discard((k, name, stuck))
+    return sorted(missed)
+
+
 def test_weights(K):
     # DR-2 (stored weight saturates at 1023), DR-3 (rounded weights summing to 1025 in both smoothers, or
     # the stored weight at 1023 and 0 where K = 2), DR-11 (all-zero exponent sum), and every code through
@@ -664,8 +724,9 @@ def test_weights(K):
     # every code on each channel, with the chroma near K close centers and a strictly falling exponent
     # table, so that an error in a logarithm moves the weights; smoothing off
     case.note("log sweep")
+    falling = [int(60000 * 0.9 ** i) for i in range(63)] + [0]
     for i in range(64):
-        case.write(EXP + 4 * i, int(60000 * 0.9 ** i) if i < 63 else 0)
+        case.write(EXP + 4 * i, falling[i])
         case.write(EDGE + 4 * i, 0)
     offsets = [(0, 0), (3, -2), (-2, 3), (2, 2)][:K]
     for k, (cu, cv) in enumerate(offsets):
@@ -719,6 +780,43 @@ def test_weights(K):
         near = sum(1 for t in traces if t["d2"][0] < 63)
         assert near > 0.8 * len(traces), (channel, near)
         drain(case)
+
+    # give each illuminant a row of its own, so that any one weight moves the output
+    matrices = [[416, 160, 160, 0, 256, 0, 0, 0, 256],
+                [256, 0, 0, 160, 416, 160, 0, 0, 256],
+                [256, 0, 0, 0, 256, 0, 160, 160, 416],
+                [256, -100, -100, -100, 256, -100, -100, -100, 256]][:K]
+    for k in range(K):
+        for j in range(9):
+            case.write(matrix_address(k, j), matrices[k][j] & 0xFFF)
+    # Put every center at one corner of the chroma plane and the pixel chroma on the diagonal u = v, so that
+    # both squarers of every center see the same difference. For each distance shift, send the differences
+    # whose squared distance falls inside the exponent table, on both sides of the centers.
+    colours = diagonal_colours()
+    records = []
+    for corner in (-512, 511):
+        case.note(f"distances {'+' if corner < 0 else '-'}")
+        for k in range(K):
+            case.write(CENTER + 4 * k, center_word(corner, corner))
+        for shift in range(16):
+            case.write(SHIFTS, shift)
+            for address in grid_words:
+                case.write(GRID + 4 * address, grid_word(0, 0, 0))
+            commit(case)
+            differences = [m if corner < 0 else -m for m in range(1024) if 2 * m * m < 64 << shift]
+            differences *= -(-32 // len(differences))
+            differences += differences[:-len(differences) % 32]
+            rows = [[colours[corner + d] for d in differences[x:x + 32]] for x in range(0, len(differences), 32)]
+            _, traces = case.frame(frame_pixels(rows), trace=True)
+            for t, difference in zip(traces, differences):
+                assert t["ub"] == t["vb"] == corner + difference and t["d2"] == [2 * difference ** 2] * K, t
+                assert t["v_w"] == t["w"], t
+            records += [(d, shift, colours[corner + d]) for d in differences]
+            drain(case)
+
+    # check that a stuck partial product in any squarer would show at the output
+    missed = squarer_faults_missed(records, K, matrices, falling)
+    assert not missed, missed
     return case.finish()
 
 
@@ -1051,6 +1149,32 @@ def test_regs(K):
         case.write(GRID + 4 * address, rng.getrandbits(32))
         case.read(GRID + 4 * address)
     case.command(OP_AXI_READY, 0)
+
+    # Write every index of a group with its own value, once from the top address down and once from the
+    # bottom up, and read all back after each pass. A write that also lands on another index, in any
+    # group, then corrupts a register that is read later.
+    case.note("index aliasing")
+    groups = [([GEOMETRY], MASK_GEOMETRY), ([SHIFTS], MASK_SHIFTS),
+              ([CENTER + 4 * k for k in range(K)], MASK_CENTER),
+              ([matrix_address(k, j) for k in range(K) for j in range(9)], MASK_MATRIX),
+              ([EDGE + 4 * i for i in range(64)], MASK_EDGE), ([EXP + 4 * i for i in range(64)], MASK_EXP)]
+    masks = {address: mask for group, mask in groups for address in group}
+    for descending in (True, False):
+        words = {}
+        for group, mask in groups:
+            stored = set()
+            for address in group:
+                while True:
+                    word = rng.getrandbits(32)
+                    if word & mask not in stored and word & mask != case.model_read(address):
+                        break
+                stored.add(word & mask)
+                words[address] = word
+        for address in sorted(masks, reverse=descending):
+            case.write(address, words[address])
+        for address in sorted(masks):
+            assert case.model_read(address) == words[address] & masks[address]
+            case.read(address)
 
     case.note("same cycle")
     for address in (CENTER + 4, matrix_address(K - 1, 3), EDGE + 20, EXP + 36, GEOMETRY, SHIFTS):
