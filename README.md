@@ -21,7 +21,9 @@ only. Clock trees, routing, GDS and the sign-off run of every check are the
 next stage of work.
 
 Figures come from a clean checkout of commit 18a97c7 (RTL of cf6b642) run
-through `make ci`, and from the runs in [runs/](runs/README.rst). Placement
+through `make ci`, from the runs in [runs/](runs/README.rst), and for
+coverage and mutants from commit 722e909, whose tests answer the two
+mutants that survived at 18a97c7. Placement
 figures are at SS with 5% OCV, ideal clocks and wires estimated from
 placement.
 
@@ -30,8 +32,8 @@ placement.
 | Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload` |
 | Latency | at most 32 cycles | 31 cycles | bench `workload` |
 | Output bit-exact with the model | every pixel | all ten runs pass at K = 2, 3 and 4 | `signoff --only bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | `signoff --only coverage` at K = 2 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | `signoff --only mutants` at K = 2 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `signoff --only coverage` at K = 2, commit 722e909 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` at K = 2, commit 722e909 |
 | Placed cells | about 50,000 | 49,660 at K = 2 | `runs/02_placement.rst` |
 | Setup at 850 MHz, SS, placed | worst slack no worse than -59 ps | +34.8 ps, TNS 0 | `runs/02_placement.rst` |
 | Horizontal loop slack | reported, no exception | +303 ps, placed | `scripts/loop_slack.tcl` |
