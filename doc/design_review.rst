@@ -44,7 +44,10 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The last weight is 1024 minus the stored sum, carried signed, and the
        blended coefficients saturate.
      - ``weights``: (511, 513)/(512, 512) and (2, 1022)/(1, 1023) in both
-       smoothers, found through the model's trace.
+       smoothers, found through the model's trace, at K = 3 and 4 through
+       ``tests/run_bench_k.sh``. At the default K = 2 one weight is stored
+       and the case can't occur; the run takes that weight to 1023 and 0
+       instead.
    * - DR-4
      - high
      - Stripe width 511 at full rate with the macro chosen by high address
