@@ -3,8 +3,8 @@ Runs
 
 One row per run that reached a stage and decided something. Figures are at
 SS with 5% OCV in ``func`` mode; before the clock tree, clocks are ideal and
-hold is only indicative. Overflow and DRC need global and detailed routing,
-which no run has reached yet.
+hold is only indicative. DRC needs detailed routing, which no run has
+reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,17 @@ which no run has reached yet.
      - 0
      - +11.0
      - --
+     - --
+     - 49,660
+     - 10,647 (with macros)
+   * - Global route trial (``03_global_route_trial.rst``)
+     - 18a97c7
+     - 2
+     - global route (trial)
+     - -122.4
+     - -4393
+     - --
+     - 0
      - --
      - 49,660
      - 10,647 (with macros)
