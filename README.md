@@ -51,7 +51,10 @@ the complete RTL at full size; the testbench with coverage and mutants; the
 constraints of both modes; the flow through detailed placement with its
 floorplan, grid and scan-swap stages, and its checks in CI. Open: scan
 stitching, clock trees, routing, GDS, the hand-off views and the full
-sign-off run.
+sign-off run. A global routing trial of the placed design had no overflow
+but missed setup by 122 ps on the reset path to the pixel outputs
+([runs/03_global_route_trial.rst](runs/03_global_route_trial.rst)), which
+the routing stage must repair.
 
 ## Build and test
 
