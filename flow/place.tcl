@@ -8,6 +8,13 @@ read_db $build_dir/4_scan.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Spread the cells
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# Stitch the scan chains by location
+source [file dirname [info script]]/stitch.tcl
+stitch_scan_chains 24 $build_dir/reports/scan_chains.txt
+
 # Read the constraints
 # A constraint that matches nothing only warns, so every warning from the reader stops the run.
 with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
@@ -29,9 +36,52 @@ buffer_ports -inputs -outputs
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 
-# Spread the cells and place the pins
-# A first pass without the pins gives each pin a position next to its cells.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+# Give the reset gates of the outputs their own branch
+# Each handshake and data output is a flop ANDed with its domain's synchronized reset, which also reaches every
+# register. Left on that net the output gates sit at the end of a deep buffer tree and miss their port budget, so
+# each port group's gates get a buffer and net of their own, which the repairs below then buffer for timing.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set reset_loads {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(pix_in|pix_out|s_axi)_} [$bterm getName] -> group]} {
+    continue
+  }
+  set driver [net_driver [$bterm getNet]]
+  while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || [regexp {^(SDF|DFF|ICG)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 64} {
+      dict lappend reset_loads "[$net getName] $group" \
+        [get_pins [sta_name [$driver getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+dict for {key pins} $reset_loads {
+  lassign $key net group
+  insert_buffer -net [get_nets [sta_name $net]] -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${group}_reset_buffer -net_name ${group}_reset
+  puts "place: [llength $pins] output gates of $group moved from $net to their own branch"
+}
+global_connect
+
+# Place the pins next to their cells
 place_block_pins
 
 # Place for timing
@@ -97,12 +147,9 @@ with_output_to_variable timing_paths {
 }
 
 # List slew, capacitance and fanout violations
-# Until the chains are stitched every SI pin hangs on one tie-low net, whose slew means nothing, so those pins are
-# left out.
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set electrical [join [lsearch -all -inline -not -regexp [split $electrical "\n"] {/SI\s}] "\n"]
 set violations [llength [lsearch -all -regexp [split $electrical "\n"] {VIOLATED}]]
-puts "place: $violations slew, capacitance and fanout violations, scan inputs left out"
+puts "place: $violations slew, capacitance and fanout violations"
 
 # Count cells by threshold voltage
 set cells 0
@@ -125,11 +172,12 @@ set report [open $build_dir/reports/5_place.rpt w]
 puts $report "Placement of $top_name at SS with OCV, func mode ($::env(SDC_FILE))"
 puts $report $timing_summary
 puts $report [format "cells %d (taps excluded), SLVT %d (%.1f%%)" $cells $slvt $slvt_share]
-puts $report "\nSlew, capacitance and fanout violations ($violations, scan inputs on the tie-low net left out)"
+puts $report "\nSlew, capacitance and fanout violations ($violations)"
 puts $report $electrical
 puts $report "\nWorst 20 endpoints of each path group, and the worst path"
 puts $report $timing_paths
 close $report
 
 write_db $build_dir/5_place.odb
+write_verilog $build_dir/5_place.v
 puts "place: wrote $build_dir/5_place.odb"

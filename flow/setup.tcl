@@ -26,8 +26,20 @@ foreach vt {LVT SLVT} {
     $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
+# The SRAMs have one view, which serves both corners
 foreach name $macro_masters {
   lappend slow_libs $lib_dir/$name.lib
+  lappend fast_libs $lib_dir/$name.lib
 }
 
 # Cells the tools must not pick
@@ -75,6 +87,30 @@ proc read_kit_liberty {} {
   suppress_message STA 1212
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Read the slow and the fast corner
+proc read_kit_corners {} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Read the constraints
+# A constraint that matches nothing only warns, so every warning from the reader stops the run.
+# The SDC is read at the top level, since read inside a procedure it defined no clocks.
+proc read_constraints {sdc} {
+  set ::constraint_file $sdc
+  uplevel #0 {with_output_to_variable ::constraint_messages {read_sdc $::constraint_file}}
+  puts -nonewline $::constraint_messages
+  if {[regexp {\[(WARNING|ERROR) } $::constraint_messages]} {
+    utl::error FLW 105 "The constraints in $sdc do not read cleanly."
   }
 }
 
