@@ -8,6 +8,9 @@ related_clocks = [["clk", "axi_clk"]]
 # Activity for power from the sustained full-rate run
 [power]
 workload = "test=workload"
+# Bumps: each rail every 50 um in both directions, fed on its nearest M9 strap (printed by scripts/bump_points.tcl)
+sources.VDD = [["M9", 16.360, 14.660], ["M9", 66.360, 14.660], ["M9", 116.360, 14.660], ["M9", 166.360, 14.660], ["M9", 16.360, 64.660], ["M9", 66.360, 64.660], ["M9", 116.360, 64.660], ["M9", 166.360, 64.660]]
+sources.VSS = [["M9", 43.160, 39.660], ["M9", 93.160, 39.660], ["M9", 143.160, 39.660], ["M9", 43.160, 89.660], ["M9", 93.160, 89.660], ["M9", 143.160, 89.660]]
 
 # Kit SRAMs: grid banks and line memory
 [[macro]]
@@ -26,6 +29,8 @@ reason = "scan flops and chains are inserted after synthesis, and scan_en is 0 i
 # Views from the flow
 [files]
 synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # Functional and scan shift modes
 [[mode]]
@@ -72,3 +77,25 @@ output_ns = [0.0, 1.180]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+
+# Reset inputs
+# Each reset is sampled by a two-flop synchronizer in its own domain, and every register behind it has a synchronous
+# reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by its own two-flop synchronizer"
+
+# Register map bits that no register has
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]",
+  "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "responses are OKAY or SLVERR only, and no register holds read bits 26 to 29 or 31 (ID sets bit 30)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[28]",
+  "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, and no writable register holds bits 28 to 31"
