@@ -64,8 +64,7 @@ budgets count from the mean. The tree builder itself added 60 delay
 buffers to balance the ungated registers against the branches behind the
 clock gates, which are four levels deep before their own trees.
 
-The second run is commit 2609258 with the clock-tree stage as committed
-after it, at 8 threads. A run of the same script at 6 threads gave 1,700
+The second run is the flow of commit 915192b, at 8 threads. A run of the same script at 6 threads gave 1,700
 hold buffers and +1.6 ps of hold, so the figures are kept for a pinned
 thread count only. Not done: the scan chains are not reordered by clock
 leaf, which would leave a link across leaves only where a chain changes

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Loupe-AWB sign-off run
+# Builds the design to GDS, runs every sign-off check in both modes, then the project's own checks on the same
+# layout. Each step is counted, and the run fails if any step fails. Logs go to build/signoff-run/. SIGNOFF_ARGS
+# passes options such as --record to the sign-off run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build/flow}
+threads=${THREADS:-8}
+logs=build/signoff-run
+parasitics=build/signoff/loupe_awb/parasitics
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: $name started"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Accept SIGNOFF PASS only
+signoff_pass() {
+    signoff run signoff/loupe_awb.toml "$@" | tee /dev/stderr | grep -q '^SIGNOFF PASS'
+}
+
+# Find the extracted parasitics of one corner
+spef() {
+    local file
+    file=$(ls "$parasitics"/*"$1"*.spef 2>/dev/null | head -1)
+    echo "${file:-$parasitics/missing-$1.spef}"
+}
+
+openroad_script() {
+    openroad -no_splash -exit -threads "$threads" "$@"
+}
+
+# Layout to GDS
+step build make final BUILD="$build" THREADS="$threads"
+
+# Sign-off, every check
+step signoff signoff_pass ${SIGNOFF_ARGS:-}
+
+# Own checks on the same layout
+step loop-slack env DB="$build/final.odb" SPEF="$(spef SS)" CLOCK_TREE_BUILT=1 \
+    openroad -no_splash -no_init -exit scripts/loop_slack.tcl
+step check-floorplan env BUILD="$build" PLACED_DB="$build/final.odb" openroad_script scripts/check_floorplan.tcl
+step reserved-tracks env BUILD="$build" DB="$build/final.odb" openroad_script scripts/check_reserved_tracks.tcl
+step clock-trees env BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" openroad_script scripts/check_clock_trees.tcl
+step abstract scripts/check_abstract.py "$build/final.def" "$build/final.lef"
+step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains.txt"
+step xsim scripts/xsim.sh "$build/final.v"
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
