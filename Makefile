@@ -35,13 +35,18 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan place check-floorplan clean FORCE
+.PHONY: synth floorplan pdn scan place cts grt route eco final check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb $(BUILD)/place.png
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/9_eco.odb
+final: $(BUILD)/final.gds $(BUILD)/route.png
 
 # Write a stage's input hash, and touch the stamp only when the hash changes
 # Make compares dates, so a stage reruns only when the content of its inputs or settings has changed.
@@ -91,11 +96,47 @@ $(BUILD)/4_scan.odb: $(BUILD)/4_scan.sha
 	$(call run_stage,4_scan,flow/scan.tcl)
 
 # Global and detailed placement
-$(BUILD)/5_place.sha: $(BUILD)/4_scan.odb $(SDC) flow/place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/5_place.sha: $(BUILD)/4_scan.odb $(SDC) flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(SDC) $(PLACE_DENSITY))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 	$(call run_stage,5_place,flow/place.tcl)
+
+# Clock trees and their timing repair
+$(BUILD)/6_cts.sha: $(BUILD)/5_place.odb $(SDC) flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(SDC))
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
+	$(call run_stage,6_cts,flow/cts.tcl)
+
+# Global routing and its timing repair
+$(BUILD)/7_grt.sha: $(BUILD)/6_cts.odb $(SDC) flow/grt.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(SDC))
+
+$(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
+	$(call run_stage,7_grt,flow/grt.tcl)
+
+# Detailed routing and fill
+$(BUILD)/8_route.sha: $(BUILD)/7_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,)
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.sha
+	$(call run_stage,8_route,flow/route.tcl)
+
+# Timing ECO on the routed design
+$(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$^,$(SDC))
+
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
+	$(call run_stage,9_eco,flow/eco.tcl)
+
+# Final database, netlist, abstract and GDS
+$(BUILD)/final.sha: $(BUILD)/9_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) FORCE
+	$(call stamp,$^,)
+
+$(BUILD)/final.gds: $(BUILD)/final.sha
+	$(call run_stage,final,flow/final.tcl)
+	klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py
@@ -115,6 +156,11 @@ clean:
 ci:
 	scripts/ci.sh
 
+# The whole build to GDS, every sign-off check and the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # The sign-off function checks on the RTL
 bench:
 	signoff run signoff/loupe_awb.toml --only lock,design,bench,coverage,mutants
@@ -122,3 +168,7 @@ bench:
 # The bench at another K, from a copy of the RTL
 bench-k%:
 	tests/run_bench_k.sh $*
+
+# Picture of the routed layout
+$(BUILD)/route.png: $(BUILD)/final.gds flow/route_image.py
+	klayout -zz -r flow/route_image.py 2>&1 | tee $(BUILD)/logs/route_image.log
