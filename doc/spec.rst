@@ -414,7 +414,12 @@ after global placement. ``scan_en`` drives the test pin of every clock gate
 and blocks every SRAM's chip enable inside its wrapper (``loupe_sram_256x32``,
 ``loupe_sram_256x64``). The RTL holds the scan ports, with ``scan_out`` tied
 low until the chains are stitched. The kit's scan flop has only an inverted
-output, so a chain inverts data at every odd flop.
+output, so every flop inverts and a chain of odd length returns its data
+inverted. Each ``scan_out`` is the last flop of its chain ANDed with
+``scan_en``, because most chains end on a data flop without a reset, and the
+output is then low and known in functional mode. The AXI flops lead the first
+chain, so only that chain changes clock, and no chain ends on a
+synchronizer's first stage.
 
 Floorplan
 ---------

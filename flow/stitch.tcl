@@ -101,6 +101,8 @@ proc stitch_scan_chains {chain_count chain_file} {
   # The flop has only QN, so each SI takes the inverted data of the flop before it.
   set tie_net [$block findNet $::scan_tie_net]
   $tie_net setDoNotTouch 0
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
   set unused_nets {}
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
@@ -128,7 +130,17 @@ proc stitch_scan_chains {chain_count chain_file} {
       $out_port disconnect
       lappend unused_nets $old_net
     }
-    $out_port connect $net
+
+    # Gate the scan output with scan_en
+    # Most chains end on a data flop without a reset, so in functional mode the output is held low instead.
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+    $gate setLocation {*}[[lindex $chain end] getLocation]
+    $gate setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $out_net
+    $out_port connect $out_net
   }
 
   # Remove the tie cells that held the scan outputs and the scan inputs

@@ -7,26 +7,8 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/flow}
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count it
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "ci: $name started"
-    if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: $name passed ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -25 "$logs/$name.log" | sed 's/^/    /'
-    fi
-}
+prefix=ci
+source scripts/steps.sh
 
 # Require a sign-off verdict line, since signoff exits 0 on PARTIAL
 signoff_partial() {
@@ -45,6 +27,4 @@ step check-floorplan make check-floorplan BUILD="$build"
 step loop-slack env DB="$build/5_place.odb" openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step signoff-early signoff_partial --early "$build/5_place.odb"
 
-echo "ci: failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -11,26 +11,8 @@ threads=${THREADS:-8}
 logs=build/signoff-run
 parasitics=build/signoff/loupe_awb/parasitics
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
-
-# Run one named step and count it
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    echo "signoff: $name started"
-    if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "signoff: $name passed ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "signoff: $name FAILED ($((SECONDS - start)) s), last lines of $logs/$name.log:"
-        tail -25 "$logs/$name.log" | sed 's/^/    /'
-    fi
-}
+prefix=signoff
+source scripts/steps.sh
 
 # Accept SIGNOFF PASS only
 signoff_pass() {
@@ -64,6 +46,4 @@ step abstract scripts/check_abstract.py "$build/final.def" "$build/final.lef"
 step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains.txt"
 step xsim scripts/xsim.sh "$build/final.v"
 
-echo "signoff: failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
