@@ -1,9 +1,17 @@
 # Loupe-AWB floorplan and scan checks
 
+foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/orfs/flow} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
 source [file dirname [info script]]/../flow/setup.tcl
 
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/5_place.odb"}]
 set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build_dir/4_scan.odb"}]
+set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$build_dir/reports/scan_chains.txt"}]
+set chain_count 24
+set slvt_limit 32.0
 set failures 0
 set checks 0
 
@@ -17,12 +25,32 @@ proc result {name passed detail} {
   }
 }
 
+proc finish {} {
+  puts "check: [expr {$::checks - $::failures}] passed, $::failures failed"
+  if {$::failures > 0} {
+    exit 1
+  }
+}
+
+proc list_first {messages} {
+  foreach message [lrange $messages 0 9] {
+    puts "      $message"
+  }
+  if {[llength $messages] > 10} {
+    puts "      ... [expr {[llength $messages] - 10}] more"
+  }
+}
+
 proc microns {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
-proc overlaps {a b} {
-  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+# Check that both databases can be read
+foreach path [list $start_db $placed_db] {
+  if {![file readable $path]} {
+    result database 0 "$path cannot be read"
+    finish
+  }
 }
 
 # Measure the starting utilization
@@ -176,6 +204,7 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
+set halo_boxes {}
 foreach inst $macros {
   set box [$inst getBBox]
   set covered 0
@@ -189,21 +218,24 @@ foreach inst $macros {
   if {!$covered} {
     lappend keepout_errors "[$inst getName] has no blockage over its $macro_halo um halo"
   }
+  lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set keepout [odb::Rect]
 set intruders 0
 foreach cell [$block getInsts] {
   if {[[$cell getMaster] isBlock]} {
     continue
   }
   set cell_box [$cell getBBox]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    $keepout init [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}]
-    if {[overlaps $cell_box $keepout]} {
+  set x_min [$cell_box xMin]
+  set y_min [$cell_box yMin]
+  set x_max [$cell_box xMax]
+  set y_max [$cell_box yMax]
+  foreach halo_box $halo_boxes {
+    lassign $halo_box name low_x low_y high_x high_y
+    if {$x_min < $high_x && $low_x < $x_max && $y_min < $high_y && $low_y < $y_max} {
       if {$intruders < 10} {
-        lappend keepout_errors "[$cell getName] lies in the halo of [$inst getName]"
+        lappend keepout_errors "[$cell getName] lies in the halo of $name"
       }
       incr intruders
     }
@@ -216,7 +248,7 @@ foreach message $keepout_errors {
 }
 
 # Check the routing layers
-# Signals and clocks must stay on M1 to M7. M8 and M9 carry only the supplies.
+# Signals and clocks must stay on M1 to M7. M8 and M9 carry only the supplies. A via counts on its top layer.
 set layer_errors {}
 foreach range [list $signal_layers $clock_layers] {
   lassign [split $range -] low high
@@ -224,33 +256,79 @@ foreach range [list $signal_layers $clock_layers] {
     lappend layer_errors "flow routes on $range"
   }
 }
+set top_level [[$tech findLayer M7] getRoutingLevel]
+proc layer_above {layer} {
+  if {![info exists ::layer_above($layer)]} {
+    set ::layer_above($layer) [expr {[$layer getRoutingLevel] > $::top_level}]
+  }
+  return $::layer_above($layer)
+}
+proc via_top {via} {
+  if {![info exists ::via_top($via)]} {
+    set ::via_top($via) [$via getTopLayer]
+  }
+  return $::via_top($via)
+}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set routed_nets 0
+set routable_nets 0
 foreach net [$block getNets] {
-  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+    incr routable_nets
+  }
   foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > 7 && !$supply} {
-        lappend layer_errors "[$net getName] has a special wire on [[$wire getTechLayer] getName]"
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set layer [via_top [expr {$via ne "NULL" ? $via : [$box getBlockVia]}]]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[layer_above $layer]} {
+        lappend layer_errors "[$net getName] has a special wire on [$layer getName]"
       }
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && !$supply} {
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        lappend layer_errors "[$net getName] routes on [[$shape getTechLayer] getName]"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set above ""
+  $iterator begin $wire
+  while {$above eq "" && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [via_top [expr {$via ne "NULL" ? $via : [$shape getVia]}]]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[layer_above $layer]} {
+        set above [$layer getName]
         break
       }
     }
   }
+  if {$above ne ""} {
+    lappend layer_errors "[$net getName] routes on $above"
+  }
 }
-result layers [expr {[llength $layer_errors] == 0}] "signals $signal_layers, clocks $clock_layers, M8 and M9 supply only"
-foreach message [lrange $layer_errors 0 9] {
-  puts "      $message"
-}
+result layers [expr {[llength $layer_errors] == 0}] \
+  "signals $signal_layers, clocks $clock_layers, M8 and M9 supply only, $routed_nets routed nets"
+list_first $layer_errors
 
 # Check the reserved M7 tracks
 # Every third track from the first one of the die carries a full-height obstruction over its centre line, and no
-# other track has one. No supply strap may touch a reserved track either.
+# other track has one. No supply strap may touch a reserved track either. The final stage removes the obstructions
+# after routing, so a database in which most nets are routed may have none at all, and then
+# check_reserved_tracks.tcl covers its wires.
 set m7 [$tech findLayer $reserved_layer]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set obstructions {}
@@ -261,6 +339,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set obstructions [lsort -integer -index 0 $obstructions]
+set removed [expr {[llength $obstructions] == 0 && $routed_nets > 0 && 2 * $routed_nets >= $routable_nets}]
 set straps {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -291,7 +370,7 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
   set strap [expr {$strap_position < [llength $straps] && [lindex $straps $strap_position 0] < $track + $half_wire}]
   if {$index % $reserved_period == 0} {
     incr reserved
-    if {!$full} {
+    if {!$full && !$removed} {
       lappend track_errors "reserved track at [microns $track] has no full-height obstruction"
     }
     if {$strap} {
@@ -301,37 +380,86 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
     lappend track_errors "free track at [microns $track] has an obstruction"
   }
 }
+set obstruction_note [expr {$removed ? "obstructions removed after routing" : "[llength $obstructions] obstructions"}]
 result "reserved M7 tracks" [expr {[llength $track_errors] == 0 && $reserved > 0}] \
-  "$reserved of [llength $tracks] tracks reserved, [llength $obstructions] obstructions, [llength $straps] M7 straps"
-foreach message [lrange $track_errors 0 9] {
-  puts "      $message"
+  "$reserved of [llength $tracks] tracks reserved, $obstruction_note, [llength $straps] M7 straps"
+list_first $track_errors
+
+# Check the SLVT share
+# Taps, fill, decaps and the macros are not counted.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+      || [string match ENDCAP* [$master getType]] || [string match *DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
+result "SLVT share" [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
+  [format "%d of %d cells SLVT (%.1f%%, limit %.0f%%)" $slvt $cells $slvt_share $slvt_limit]
+
+# Classify a master as a buffer, an inverter or other logic from its Liberty cell
+proc cell_kind {master} {
+  set name [$master getName]
+  if {![info exists ::cell_kind($name)]} {
+    set kind other
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    set ::cell_kind($name) $kind
+  }
+  return $::cell_kind($name)
+}
+
+# Follow a net back through buffers and inverters to its source
+# The result is the kind of source (port, pin or none), its name, the number of inverters passed, and for a pin
+# the driving instance and its pin name.
+proc trace_back {net} {
+  set inversions 0
+  for {set step 0} {$step < 100} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions "" ""]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list none "undriven net [$net getName]" $inversions "" ""]
+    }
+    set inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    if {[cell_kind [$inst getMaster]] eq "other"} {
+      return [list pin "[$inst getName]/$pin" $inversions $inst $pin]
+    }
+    if {[cell_kind [$inst getMaster]] eq "inverter"} {
+      incr inversions
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return [list none "[$inst getName] with an open input" $inversions "" ""]
+    }
+    set net [$input getNet]
+  }
+  return [list none "a loop of buffers at [$net getName]" $inversions "" ""]
 }
 
 # Check that every flop is a scan flop
 # The timer lists the SRAM macros as registers too, so they are left out. The scan enable may reach a flop through
-# buffers, so each SE net is traced back through buffers to the port.
-proc source_port {net} {
-  if {[info exists ::net_source($net)]} {
-    return $::net_source($net)
-  }
-  set found ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set found [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {$found eq "" && [$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set input [$driver findITerm A]
-      if {[string match BUF* [[$driver getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"} {
-        set found [source_port [$input getNet]]
-      }
-    }
-  }
-  set ::net_source($net) $found
-  return $found
-}
+# buffers and pairs of inverters.
 set plain {}
 set scan 0
 foreach register [all_registers -edge_triggered] {
@@ -342,25 +470,205 @@ foreach register [all_registers -edge_triggered] {
   }
   if {![string match $scan_flop_pattern [$master getName]]} {
     lappend plain "[$inst getName] is a [$master getName]"
-  } elseif {[[$inst findITerm SE] getNet] eq "NULL" || [source_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
-    lappend plain "[$inst getName] has SE off scan_en"
+    continue
+  }
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL"} {
+    lappend plain "[$inst getName] has SE open"
+    continue
+  }
+  if {![info exists enable_source($enable)]} {
+    set enable_source($enable) [trace_back $enable]
+  }
+  lassign $enable_source($enable) kind source inversions
+  if {$kind ne "port" || $source ne "scan_en" || $inversions % 2 != 0} {
+    lappend plain "[$inst getName] has SE from $source with $inversions inversions"
   } else {
     incr scan
   }
 }
 result "scan flops" [expr {[llength $plain] == 0 && $scan > 0}] "$scan scan flops with SE on scan_en, [llength $plain] others"
-foreach message [lrange $plain 0 9] {
-  puts "      $message"
+list_first $plain
+
+# Trace every scan input back to the port or flop that feeds it
+# Each chain runs from port scan_in[i] through SI and QN of its flops to port scan_out[i]. Buffers and inverters
+# may sit on any link.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set chain_errors {}
+set tie_net [$block findNet $scan_tie_net]
+if {$tie_net ne "NULL"} {
+  lappend chain_errors "$scan_tie_net is still there with [llength [$tie_net getITerms]] pins, so the chains are not stitched"
+}
+if {[$block findInst $scan_tie_cell] ne "NULL"} {
+  lappend chain_errors "the tie cell $scan_tie_cell is still there"
+}
+array set head {}
+array set next {}
+foreach inst $scan_flops {
+  set name [$inst getName]
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL"} {
+    lappend chain_errors "$name has SI open"
+    continue
+  }
+  lassign [trace_back $net] kind source inversions driver pin
+  if {$kind eq "port" && [regexp {^scan_in\[(\d+)\]$} $source -> index] && $index < $chain_count} {
+    if {[info exists head($index)]} {
+      lappend chain_errors "$source feeds both $head($index) and $name"
+    } else {
+      set head($index) $name
+    }
+  } elseif {$kind eq "pin" && $pin eq "QN" && [string match $scan_flop_pattern [[$driver getMaster] getName]]} {
+    set previous [$driver getName]
+    if {[info exists next($previous)]} {
+      lappend chain_errors "$previous feeds both $next($previous) and $name"
+    } else {
+      set next($previous) $name
+    }
+  } else {
+    lappend chain_errors "SI of $name comes from $source"
+  }
 }
 
-# Report the chains as not checked while they are unstitched
-set tie [$block findNet $scan_tie_net]
-if {$tie ne "NULL"} {
-  puts [format "SKIP  %-28s %s" "scan chains" \
-    "not stitched yet, [llength [$tie getITerms]] pins on [$tie getName], so no chain is checked"]
+# Walk each chain from its scan input to its scan output
+set chains {}
+array set chain_of {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set chain {}
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set last ""
+  if {$out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+    lappend chain_errors "scan_out\[$index\] is missing or open"
+  } else {
+    lassign [trace_back [$out_port getNet]] kind source inversions driver pin
+    if {$kind eq "pin" && $pin eq "QN" && [string match $scan_flop_pattern [[$driver getMaster] getName]]} {
+      set last [$driver getName]
+    } else {
+      lappend chain_errors "scan_out\[$index\] comes from $source"
+    }
+  }
+  if {![info exists head($index)]} {
+    lappend chain_errors "scan_in\[$index\] feeds no scan flop"
+    lappend chains $chain
+    continue
+  }
+  set current $head($index)
+  while {1} {
+    if {[info exists chain_of($current)]} {
+      lappend chain_errors "chain $index runs into $current, which is already in chain $chain_of($current)"
+      break
+    }
+    set chain_of($current) $index
+    lappend chain $current
+    if {![info exists next($current)]} {
+      break
+    }
+    set current $next($current)
+  }
+  if {$last ne "" && [lindex $chain end] ne $last} {
+    lappend chain_errors "chain $index ends at [lindex $chain end], but scan_out\[$index\] comes from $last"
+  }
+  lappend chains $chain
 }
+set orphans 0
+foreach inst $scan_flops {
+  if {![info exists chain_of([$inst getName])]} {
+    if {$orphans < 5} {
+      lappend chain_errors "[$inst getName] is in no chain"
+    }
+    incr orphans
+  }
+}
+set lengths [lmap chain $chains {llength $chain}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result "scan chains" [expr {[llength $chain_errors] == 0 && [llength $scan_flops] > 0}] \
+  "$chain_count chains hold [array size chain_of] of [llength $scan_flops] scan flops, $orphans in no chain"
+list_first $chain_errors
 
-puts "check: [expr {$checks - $failures}] passed, $failures failed"
-if {$failures > 0} {
-  exit 1
+# Check the chain lengths
+result "scan chain lengths" [expr {$shortest > 0 && $longest - $shortest <= 1}] \
+  "$shortest to $longest flops per chain (balanced within one)"
+
+# Check that no chain ends on a synchronizer first stage
+# The first stage is the synchronizer flop whose D comes from the reset port.
+set first_stages {}
+foreach inst $scan_flops {
+  if {![regexp {^(u_rst_sync|u_axi_rst_sync)[./]} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL" && [lindex [trace_back $net] 0] eq "port"
+      && [lindex [trace_back $net] 1] in {rst_n axi_rst_n}} {
+    lappend first_stages [$inst getName]
+  }
 }
+set end_errors {}
+if {[llength $first_stages] != 2} {
+  lappend end_errors "found [llength $first_stages] synchronizer first stages ($first_stages), expected 2"
+}
+for {set index 0} {$index < $chain_count} {incr index} {
+  if {[lindex $chains $index end] in $first_stages} {
+    lappend end_errors "chain $index ends on [lindex $chains $index end]"
+  }
+}
+result "scan chain ends" [expr {[llength $end_errors] == 0}] \
+  "chain ends against the synchronizer first stages [join $first_stages {, }]"
+list_first $end_errors
+
+# Compare the chains with the chain file
+# Names in the file may carry the escapes of the netlist, so backslashes are ignored on both sides.
+set file_errors {}
+if {![file readable $chain_file]} {
+  lappend file_errors "$chain_file cannot be read"
+} else {
+  set handle [open $chain_file]
+  set listed {}
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields index count
+    set names [lrange $fields 2 end]
+    if {![string is integer -strict $index] || ![string is integer -strict $count] || $count != [llength $names]} {
+      lappend file_errors "unreadable line: [string range $line 0 60]"
+      continue
+    }
+    if {[dict exists $listed $index]} {
+      lappend file_errors "chain $index is listed twice"
+      continue
+    }
+    dict set listed $index [lmap name $names {string map {\\ {}} $name}]
+  }
+  close $handle
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {![dict exists $listed $index]} {
+      lappend file_errors "chain $index is not in the file"
+      continue
+    }
+    set expected [dict get $listed $index]
+    set actual [lmap name [lindex $chains $index] {string map {\\ {}} $name}]
+    if {$expected ne $actual} {
+      set position 0
+      while {[lindex $expected $position] eq [lindex $actual $position]} {
+        incr position
+      }
+      lappend file_errors [format "chain %d differs at flop %d: file %s, database %s (lengths %d and %d)" $index \
+        $position [lindex $expected $position] [lindex $actual $position] [llength $expected] [llength $actual]]
+    }
+  }
+  if {[dict size $listed] != $chain_count} {
+    lappend file_errors "the file lists [dict size $listed] chains"
+  }
+}
+result "scan chain file" [expr {[llength $file_errors] == 0}] "$chain_file against the chains in the database"
+list_first $file_errors
+
+finish
