@@ -172,3 +172,11 @@ bench-k%:
 # Picture of the routed layout
 $(BUILD)/route.png: $(BUILD)/final.gds flow/route_image.py
 	klayout -zz -r flow/route_image.py 2>&1 | tee $(BUILD)/logs/route_image.log
+
+# Each own check on a broken input, which it must fail
+.PHONY: check-selftest
+check-selftest:
+	tests/checks/selftest.sh
+	tests/checks/abstract_selftest.sh
+	tests/scan/selftest.sh
+	tests/xsim/selftest.sh

@@ -3,8 +3,8 @@ Runs
 
 One row per run that reached a stage and decided something. Figures are at
 SS with 5% OCV in ``func`` mode; before the clock tree, clocks are ideal and
-hold is only indicative. DRC needs detailed routing, which no run has
-reached yet.
+hold is only indicative. From the clock tree on, setup is at SS and hold at
+FF, both with ``scan_en`` free so that the scan links are timed too.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +75,36 @@ reached yet.
      - --
      - 49,660
      - 10,647 (with macros)
+   * - Clock tree, first run (``04_clock_tree.rst``)
+     - 2609258
+     - 2
+     - clock tree
+     - +12.5
+     - 0
+     - +8.0
+     - --
+     - --
+     - 59,613
+     - 11,595 (with macros)
+   * - Clock tree (``04_clock_tree.rst``)
+     - 915192b
+     - 2
+     - clock tree
+     - +12.3
+     - 0
+     - +2.9
+     - --
+     - --
+     - 53,256
+     - 11,187 (with macros)
+   * - Global route (``05_global_route.rst``)
+     - 915192b
+     - 2
+     - global route
+     - +7.3
+     - 0
+     - +5.0
+     - 0
+     - --
+     - 53,493
+     - 11,218 (with macros)
