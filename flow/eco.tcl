@@ -69,9 +69,13 @@ while {($setup_before < 0 || $hold_before < 0) && $rounds < 2} {
   }
   puts "eco: round $rounds, [dict size $touched] nets to route again"
   global_route -end_incremental -allow_congestion
+
+  # Route the touched nets again
+  # On this design each late router iteration walks the whole die for about 30 minutes, so the ECO's routing
+  # stops after ten.
   detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    -droute_end_iter 10 -verbose 1
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   extract_routed
   set setup_before [sta::worst_slack_cmd max]

@@ -492,7 +492,7 @@ list_first $plain
 
 # Trace every scan input back to the port or flop that feeds it
 # Each chain runs from port scan_in[i] through SI and QN of its flops to port scan_out[i]. Buffers and inverters
-# may sit on any link.
+# may sit on any link, and the last flop reaches scan_out[i] through an AND with scan_en.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
@@ -546,6 +546,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lappend chain_errors "scan_out\[$index\] is missing or open"
   } else {
     lassign [trace_back [$out_port getNet]] kind source inversions driver pin
+    if {$kind eq "pin" && [string match AND2* [[$driver getMaster] getName]] &&
+        [lindex [trace_back [[$driver findITerm B] getNet]] 1] eq "scan_en"} {
+      lassign [trace_back [[$driver findITerm A] getNet]] kind source inversions driver pin
+    }
     if {$kind eq "pin" && $pin eq "QN" && [string match $scan_flop_pattern [[$driver getMaster] getName]]} {
       set last [$driver getName]
     } else {

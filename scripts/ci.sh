@@ -27,4 +27,12 @@ step check-floorplan make check-floorplan BUILD="$build"
 step loop-slack env DB="$build/5_place.odb" openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step signoff-early signoff_partial --early "$build/5_place.odb"
 
+# Scan shift and four-state reset simulations of the placed netlist, and the own checks on broken inputs
+step scan-shift scripts/scan_shift.sh "$build/5_place.v" "$build/reports/scan_chains.txt"
+step xsim scripts/xsim.sh "$build/5_place.v"
+step xsim-rtl scripts/xsim.sh --rtl
+step check-selftest env BUILD="$build" tests/checks/selftest.sh
+step scan-selftest tests/scan/selftest.sh "$build/5_place.v" "$build/reports/scan_chains.txt"
+step xsim-selftest tests/xsim/selftest.sh "$build/5_place.v"
+
 finish
