@@ -446,6 +446,22 @@ south band        AXI slave, register bank, delay line; AXI, reset, clock
 Channels between macros leave room for about five hold buffers on every SRAM
 input, because the SRAM models need 50 ps of hold at every corner.
 
+The RTL is frozen with the content of commit cf6b642, the last commit that
+changed ``rtl/``. No result of the first full pass through global routing
+called for an RTL change: gate simulation, equivalence and the RTL
+comparison passed on the global-routed netlist, and the two faults found
+(the reset path to the pixel outputs and the unknown scan outputs) were
+fixed in the flow. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test. The frozen netlist has 48,868 cells with
+6,353.4 um2 of cell area, 505.3 um2 more once the flops are scan flops, and
+3,511.2 um2 of SRAM. At 53.0% these give the outline:
+
+=====================  ==============================
+Die                    178.518 x 119.012 um, 21,246 um2
+Core                   174.150 x 112.320 um, 19,561 um2
+Core corners           (2.160, 2.160) and (176.310, 114.480) um
+=====================  ==============================
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 

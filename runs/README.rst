@@ -4,7 +4,8 @@ Runs
 One row per run that reached a stage and decided something. Figures are at
 SS with 5% OCV in ``func`` mode; before the clock tree, clocks are ideal and
 hold is only indicative. From the clock tree on, setup is at SS and hold at
-FF, both with ``scan_en`` free so that the scan links are timed too.
+FF, both with ``scan_en`` free so that the scan links are timed too. DRC
+is the router's own count of markers; no GDS has been checked yet.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,14 @@ FF, both with ``scan_en`` free so that the scan links are timed too.
      - --
      - 53,493
      - 11,218 (with macros)
+   * - Detailed route, first run (``06_detailed_route.rst``)
+     - b658278
+     - 2
+     - detailed route, 0 markers; lost in fill
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - 53,493
+     - --
