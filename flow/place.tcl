@@ -16,12 +16,7 @@ source [file dirname [info script]]/stitch.tcl
 stitch_scan_chains 24 $build_dir/reports/scan_chains.txt
 
 # Read the constraints
-# A constraint that matches nothing only warns, so every warning from the reader stops the run.
-with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
-puts -nonewline $sdc_messages
-if {[regexp {\[(WARNING|ERROR) } $sdc_messages]} {
-  utl::error FLW 501 "The constraints in $::env(SDC_FILE) do not read cleanly."
-}
+read_constraints $::env(SDC_FILE)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

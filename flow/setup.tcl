@@ -103,14 +103,22 @@ proc read_kit_corners {} {
 }
 
 # Read the constraints
-# A constraint that matches nothing only warns, so every warning from the reader stops the run.
-# The SDC is read at the top level, since read inside a procedure it defined no clocks.
+# Every warning from the reader stops the run, since a constraint that matches nothing only warns. The reader's
+# messages are teed from the logger, because capturing Tcl output would also swallow an error in the SDC. The
+# SDC is read at the top level, since read inside a procedure it defined no clocks.
 proc read_constraints {sdc} {
   set ::constraint_file $sdc
-  uplevel #0 {with_output_to_variable ::constraint_messages {read_sdc $::constraint_file}}
-  puts -nonewline $::constraint_messages
-  if {[regexp {\[(WARNING|ERROR) } $::constraint_messages]} {
+  utl::teeStringBegin
+  set failed [catch {uplevel #0 {read_sdc $::constraint_file}} message]
+  set messages [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 106 "Reading $sdc failed: $message"
+  }
+  if {[regexp {\[(WARNING|ERROR) } $messages]} {
     utl::error FLW 105 "The constraints in $sdc do not read cleanly."
+  }
+  if {![llength [all_clocks]]} {
+    utl::error FLW 107 "The constraints in $sdc define no clock."
   }
 }
 
