@@ -43,7 +43,7 @@ Port                   Dir  Width  Clock    Function
 ``s_axi_rresp``        out  2      axi_clk  OKAY (0) or SLVERR (2)
 ``scan_en``            in   1      --       scan shift enable; 0 in functional mode
 ``scan_in``            in   24     --       scan chain inputs
-``scan_out``           out  24     --       scan chain outputs
+``scan_out``           out  24     --       scan chain outputs; 0 while ``scan_en`` is 0
 =====================  ===  =====  =======  ==========================================
 
 Pixel stream

@@ -406,6 +406,28 @@ is asserted, because the ``axi_clk`` toggle clears one ``clk`` cycle after
 its copy does. The ``axi_clk`` side likewise ignores the acknowledge toggle
 while the synchronized ``rst_n`` is asserted.
 
+Clock trees
+-----------
+
+Each clock gets a buffered tree of BUFx4, BUFx8 and BUFx12 cells, built on M4
+to M7 and estimated on M5, whose resistance (19 ohm/um) is well below the
+kit's default clock wire. The tree builder balances the ungated registers
+against the branches behind the clock gates. Two further steps follow it:
+
+- The SRAM clock pins are taken off the net before the tree is built. Each
+  SRAM then gets a BUFx8 beside its clock pin, fed from the core-tree buffer
+  whose arrival lies about 100 ps ahead of the registers' mean. An early
+  SRAM clock covers the 50 ps hold time of every SRAM input and lengthens
+  the read paths, the longest from any register, while the write paths keep
+  most of a period.
+- The AXI tree, with 89 registers, is delayed at its root by BUFx4 cells
+  until its mean arrival lies within 10 ps of the core tree's, so that the
+  two trees arrive within 30 ps of each other.
+
+The SDC is then read again, so that the port budgets count from each tree's
+mean arrival, and setup is repaired at SS and hold at FF with ``scan_en``
+free, which times the scan links as well.
+
 Scan and clock gating
 ---------------------
 
