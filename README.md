@@ -22,8 +22,10 @@ saved and every sign-off check that can judge a global-routed database
 passed. Detailed routing reached 0 router markers after 2 h 59 min, but the
 stage then stopped in filler placement before it wrote its database
 ([runs/06_detailed_route.rst](runs/06_detailed_route.rst)), so no routed
-database, GDS or full sign-off run exists yet. `signoff run` therefore ends
-with every layout, timing and deck check listed in
+database, GDS or full sign-off run exists yet. A whole `signoff run
+signoff/loupe_awb.toml` at commit 7e6fe8d ends `SIGNOFF OPEN`: lock, design,
+bench, coverage, mutants, size and goals pass, and every layout, timing and
+deck check is open for want of a routed database, each listed in
 [signoff/pending](signoff/pending). The routing stage is fixed (commit
 79b517e) and has not run again.
 
@@ -35,7 +37,8 @@ is a die of 178.518 x 119.012 um (21,246 um2) with a core of
 Layout figures come from the build of commit 915192b (placement, clock
 tree, global route; `runs/04_clock_tree.rst`, `runs/05_global_route.rst`),
 at 8 threads. The commits after it change the detailed-routing, ECO and
-checking stages, and gate each scan output with `scan_en` at stitching; a
+checking stages, make the SDC reader stop on an error inside the SDC, and
+gate each scan output with `scan_en` at stitching; a
 second build with that gate was checked through placement only (chains,
 scan shift and four-state runs passed) before it was stopped. Function
 figures come from `signoff run --only lock,design,bench,coverage,mutants` at
