@@ -76,8 +76,5 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
   set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_in*]
   # scan_in is static in functional mode, so it has no hold requirement.
   set_false_path -hold -from [get_ports scan_in*]
-  # Nothing samples scan_out in functional mode. It is bounded to one core clock period like scan_in.
-  set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
-  # scan_out is not observed in functional mode, so it has no hold requirement.
-  set_false_path -hold -to [get_ports scan_out*]
+  # scan_out needs no bound here: each is ANDed with scan_en, which holds it low in functional mode.
 }
