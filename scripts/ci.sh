@@ -27,6 +27,10 @@ step check-floorplan make check-floorplan BUILD="$build"
 step loop-slack env DB="$build/5_place.odb" openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step signoff-early signoff_partial --early "$build/5_place.odb"
 
+# Clock trees and their balance
+step cts make cts BUILD="$build"
+step clock-trees env BUILD="$build" DB="$build/6_cts.odb" openroad -no_splash -exit -threads 4 scripts/check_clock_trees.tcl
+
 # Scan shift and four-state reset simulations of the placed netlist, and the own checks on broken inputs
 step scan-shift scripts/scan_shift.sh "$build/5_place.v" "$build/reports/scan_chains.txt"
 step xsim scripts/xsim.sh "$build/5_place.v"

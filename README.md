@@ -91,6 +91,7 @@ of the RTL (`tests/run_bench_k.sh`); the flow through detailed placement with
 the scan chains stitched; the floorplan and chain checks
 (`scripts/check_floorplan.tcl`); the horizontal loop's setup slack
 (`scripts/loop_slack.tcl`); `signoff run --early` on the placed database; the
+clock-tree stage and the trees' balance (`scripts/check_clock_trees.tcl`); the
 scan shift simulation through all 24 chains and the four-state reset
 simulation of the placed netlist and of the RTL; and the self-tests that show
 each own check failing on a broken input. It ends with a line
