@@ -6,31 +6,13 @@ foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/or
   }
 }
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/check_report.tcl
 
 set db_path [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/6_cts.odb"}]
 set spef_path [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set sdc_path $::env(SDC_FILE)
 set clock_names {clk axi_clk}
 set balance_limit 30.0
-set failures 0
-set checks 0
-
-proc result {name passed detail} {
-  incr ::checks
-  if {$passed} {
-    puts [format "PASS  %-28s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-28s %s" $name $detail]
-    incr ::failures
-  }
-}
-
-proc finish {} {
-  puts "check: [expr {$::checks - $::failures}] passed, $::failures failed"
-  if {$::failures > 0} {
-    exit 1
-  }
-}
 
 # Read the design
 foreach {kind path} [list database $db_path constraints $sdc_path parasitics $spef_path] {

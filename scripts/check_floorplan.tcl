@@ -6,40 +6,13 @@ foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/or
   }
 }
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/check_report.tcl
 
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build_dir/5_place.odb"}]
 set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build_dir/4_scan.odb"}]
 set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$build_dir/reports/scan_chains.txt"}]
 set chain_count 24
 set slvt_limit 32.0
-set failures 0
-set checks 0
-
-proc result {name passed detail} {
-  incr ::checks
-  if {$passed} {
-    puts [format "PASS  %-28s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-28s %s" $name $detail]
-    incr ::failures
-  }
-}
-
-proc finish {} {
-  puts "check: [expr {$::checks - $::failures}] passed, $::failures failed"
-  if {$::failures > 0} {
-    exit 1
-  }
-}
-
-proc list_first {messages} {
-  foreach message [lrange $messages 0 9] {
-    puts "      $message"
-  }
-  if {[llength $messages] > 10} {
-    puts "      ... [expr {[llength $messages] - 10}] more"
-  }
-}
 
 proc microns {value} {
   return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]

@@ -6,27 +6,9 @@ foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/or
   }
 }
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/check_report.tcl
 
 set db_path [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/final.odb"}]
-set failures 0
-set checks 0
-
-proc result {name passed detail} {
-  incr ::checks
-  if {$passed} {
-    puts [format "PASS  %-28s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-28s %s" $name $detail]
-    incr ::failures
-  }
-}
-
-proc finish {} {
-  puts "check: [expr {$::checks - $::failures}] passed, $::failures failed"
-  if {$::failures > 0} {
-    exit 1
-  }
-}
 
 proc microns {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
@@ -94,15 +76,6 @@ proc violation {list_name owner x_min y_min x_max y_max} {
   }
 }
 
-proc list_first {messages} {
-  foreach message [lrange $messages 0 9] {
-    puts "      $message"
-  }
-  if {[llength $messages] > 10} {
-    puts "      ... [expr {[llength $messages] - 10}] more"
-  }
-}
-
 # Collect the M7 boxes of a via, relative to its origin
 proc via_boxes {via} {
   if {![info exists ::via_cache($via)]} {
@@ -115,6 +88,28 @@ proc via_boxes {via} {
     set ::via_cache($via) $boxes
   }
   return $::via_cache($via)
+}
+
+# Check a wire shape or a via against the reserved tracks
+# A routed wire gives its block vias with getVia and a special wire with getBlockVia, so the caller names the method.
+proc check_shape {list_name count_name net shape kind block_via} {
+  upvar $list_name found $count_name count
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape $block_via]
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [via_boxes $via] {
+      lassign $box x_min y_min x_max y_max
+      incr count
+      violation found "[$net getName] via [$via getName]" [expr {$x + $x_min}] [expr {$y + $y_min}] \
+        [expr {$x + $x_max}] [expr {$y + $y_max}]
+    }
+  } elseif {[$shape getTechLayer] eq $::m7} {
+    incr count
+    violation found "[$net getName] $kind" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+  }
 }
 
 # Check routed wires and their vias
@@ -133,23 +128,7 @@ foreach net [$block getNets] {
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
     while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        foreach box [via_boxes $via] {
-          lassign $box x_min y_min x_max y_max
-          incr wire_shapes
-          violation wire_errors "[$net getName] via [$via getName]" [expr {$x + $x_min}] [expr {$y + $y_min}] \
-            [expr {$x + $x_max}] [expr {$y + $y_max}]
-        }
-      } elseif {[$shape getTechLayer] eq $m7} {
-        incr wire_shapes
-        violation wire_errors "[$net getName] wire" [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      }
+      check_shape wire_errors wire_shapes $net [$path_shape cget -shape] wire getVia
     }
   }
 }
@@ -163,22 +142,7 @@ set special_shapes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        lassign [$box getViaXY] x y
-        foreach via_box [via_boxes $via] {
-          lassign $via_box x_min y_min x_max y_max
-          incr special_shapes
-          violation special_errors "[$net getName] via [$via getName]" [expr {$x + $x_min}] [expr {$y + $y_min}] \
-            [expr {$x + $x_max}] [expr {$y + $y_max}]
-        }
-      } elseif {[$box getTechLayer] eq $m7} {
-        incr special_shapes
-        violation special_errors "[$net getName] special wire" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
+      check_shape special_errors special_shapes $net $box "special wire" getBlockVia
     }
   }
 }

@@ -1,20 +1,9 @@
 # Database with a late AXI clock tree
 
-foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/orfs/flow} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-source [file dirname [info script]]/../../flow/setup.tcl
+source [file dirname [info script]]/broken_copy.tcl
 
-set source_db $::env(SOURCE_DB)
-set bad_db [expr {[info exists ::env(BAD_DB)] ? $::env(BAD_DB) : "build/dbcheck/clock_tree_bad.odb"}]
 set buffer_count 10
 set buffer_master BUFx4_ASAP7_75t_L
-file mkdir [file dirname $bad_db]
-
-read_db $source_db
-set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $buffer_master]
 
 # Move the loads of the axi_clk port net to a new net
@@ -51,5 +40,4 @@ for {set index 0} {$index < $buffer_count} {incr index} {
 global_connect
 puts "bad: $buffer_count $buffer_master between axi_clk and its [llength $loads] loads"
 
-write_db $bad_db
-puts "bad: wrote $bad_db"
+write_copy clock_tree_bad

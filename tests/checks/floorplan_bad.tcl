@@ -1,19 +1,8 @@
 # Database that breaks a floorplan rule
 
-foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/orfs/flow} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-source [file dirname [info script]]/../../flow/setup.tcl
+source [file dirname [info script]]/broken_copy.tcl
 
-set source_db $::env(SOURCE_DB)
 set mode $::env(MODE)
-set bad_db [expr {[info exists ::env(BAD_DB)] ? $::env(BAD_DB) : "build/dbcheck/floorplan_$mode.odb"}]
-file mkdir [file dirname $bad_db]
-
-read_db $source_db
-set block [ord::get_db_block]
 set db [ord::get_db]
 
 if {$mode eq "slvt"} {
@@ -45,29 +34,12 @@ if {$mode eq "slvt"} {
   set tech [$db getTech]
   set m8 [$tech findLayer M8]
   set core [$block getCoreArea]
-  set victim ""
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] >= 2} {
-      set victim $net
-      break
-    }
-  }
-  set encoder [odb::dbWireEncoder]
-  set wire [$victim getWire]
-  if {$wire eq "NULL"} {
-    $encoder begin [odb::dbWire_create $victim]
-  } else {
-    $encoder append $wire
-  }
+  set victim [first_signal_net]
   set y [lindex [[$block findTrackGrid $m8] getGridY] 100]
-  $encoder newPath $m8 ROUTED
-  $encoder addPoint [expr {[$core xMin] + 2000}] $y
-  $encoder addPoint [expr {[$core xMin] + 12000}] $y
-  $encoder end
+  add_wire $victim $m8 [expr {[$core xMin] + 2000}] $y [expr {[$core xMin] + 12000}] $y
   puts "bad: [$victim getName] has an M8 wire"
 } else {
   error "MODE must be slvt, obstructions or layer."
 }
 
-write_db $bad_db
-puts "bad: wrote $bad_db"
+write_copy floorplan_$mode

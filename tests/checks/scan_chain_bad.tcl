@@ -1,20 +1,9 @@
 # Database with a broken scan chain
 
-foreach {name value} {BUILD build/flow TOP loupe_awb THREADS 4 FLOW_HOME /opt/orfs/flow} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $value
-  }
-}
-source [file dirname [info script]]/../../flow/setup.tcl
+source [file dirname [info script]]/broken_copy.tcl
 
-set source_db $::env(SOURCE_DB)
 set mode $::env(MODE)
 set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$build_dir/reports/scan_chains.txt"}]
-set bad_db [expr {[info exists ::env(BAD_DB)] ? $::env(BAD_DB) : "build/dbcheck/scan_chain_$mode.odb"}]
-file mkdir [file dirname $bad_db]
-
-read_db $source_db
-set block [ord::get_db_block]
 
 # Read the chains from the chain file
 set chains {}
@@ -92,5 +81,4 @@ if {$mode eq "swap"} {
   error "MODE must be swap, reconnect or end."
 }
 
-write_db $bad_db
-puts "bad: wrote $bad_db"
+write_copy scan_chain_$mode

@@ -67,29 +67,38 @@ expect_exit() {
     fi
 }
 
+# Run a check on a database and on a broken copy of it
+# The listed items must pass on the database first, because a broken copy proves nothing otherwise. The copy must
+# then fail them and make the check exit 1.
+check_with_copy() {
+    local check=$1 bad=$2 source_db=$3 item
+    shift 3
+    run "$work/$check.log" env DB="$source_db" "${openroad[@]}" "scripts/check_$check.tcl"
+    for item in "$@"; do
+        expect_item "$work/$check.log" "$item" PASS
+    done
+    if run "$work/${bad}_make.log" env SOURCE_DB="$source_db" BAD_DB="$work/$bad.odb" \
+        "${openroad[@]}" "tests/checks/$bad.tcl"; then
+        grep '^bad:' "$work/${bad}_make.log" | sed 's/^/    /'
+        run "$work/$bad.log" env DB="$work/$bad.odb" "${openroad[@]}" "scripts/check_$check.tcl"
+        expect_exit "$work/$bad.log" $?
+        for item in "$@"; do
+            expect_item "$work/$bad.log" "$item" FAIL
+        done
+    else
+        record miss "${check//_/ }: the broken copy was not written, see $work/${bad}_make.log"
+    fi
+}
+
 # Reserved M7 tracks
-# Each check runs first on the flow's database, where the item under test must pass, because a broken copy proves
-# nothing otherwise. The copy must then fail that item and exit 1. A routed database is used when there is one. On a placed one there are no M7 signal wires, so only the added wire
+# A routed database is used when there is one. On a placed one there are no M7 signal wires, so only the added wire
 # is seen.
 source_db=$(first_file "$BUILD/final.odb" "$BUILD/9_eco.odb" "$BUILD/8_route.odb" "$BUILD/5_place.odb")
 if [ -z "$source_db" ]; then
     record miss "reserved tracks: no database in $BUILD"
 else
     note "reserved tracks on $source_db"
-    run "$work/reserved_tracks.log" env DB="$source_db" "${openroad[@]}" scripts/check_reserved_tracks.tcl
-    expect_item "$work/reserved_tracks.log" "signal and clock wires" PASS
-    expect_item "$work/reserved_tracks.log" "special wires" PASS
-    if run "$work/reserved_tracks_bad_make.log" env SOURCE_DB="$source_db" BAD_DB="$work/reserved_tracks_bad.odb" \
-        "${openroad[@]}" tests/checks/reserved_tracks_bad.tcl; then
-        grep '^bad:' "$work/reserved_tracks_bad_make.log" | sed 's/^/    /'
-        run "$work/reserved_tracks_bad.log" env DB="$work/reserved_tracks_bad.odb" "${openroad[@]}" \
-            scripts/check_reserved_tracks.tcl
-        expect_exit "$work/reserved_tracks_bad.log" $?
-        expect_item "$work/reserved_tracks_bad.log" "signal and clock wires" FAIL
-        expect_item "$work/reserved_tracks_bad.log" "special wires" FAIL
-    else
-        record miss "reserved tracks: the broken copy was not written, see $work/reserved_tracks_bad_make.log"
-    fi
+    check_with_copy reserved_tracks reserved_tracks_bad "$source_db" "signal and clock wires" "special wires"
 fi
 
 # Clock trees
@@ -99,17 +108,7 @@ if [ -z "$source_db" ]; then
     record miss "clock trees: no $BUILD/6_cts.odb"
 else
     note "clock trees on $source_db"
-    run "$work/clock_trees.log" env DB="$source_db" "${openroad[@]}" scripts/check_clock_trees.tcl
-    expect_item "$work/clock_trees.log" "tree balance" PASS
-    if run "$work/clock_tree_bad_make.log" env SOURCE_DB="$source_db" BAD_DB="$work/clock_tree_bad.odb" \
-        "${openroad[@]}" tests/checks/clock_tree_bad.tcl; then
-        grep '^bad:' "$work/clock_tree_bad_make.log" | sed 's/^/    /'
-        run "$work/clock_tree_bad.log" env DB="$work/clock_tree_bad.odb" "${openroad[@]}" scripts/check_clock_trees.tcl
-        expect_exit "$work/clock_tree_bad.log" $?
-        expect_item "$work/clock_tree_bad.log" "tree balance" FAIL
-    else
-        record miss "clock trees: the broken copy was not written, see $work/clock_tree_bad_make.log"
-    fi
+    check_with_copy clock_trees clock_tree_bad "$source_db" "tree balance"
 fi
 
 # Floorplan and scan chains
