@@ -14,7 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on M2 to M7
 # The reserved M7 tracks carry routing obstructions from the floorplan, so the router leaves them free.
+# M2 and M3 keep more room for pin access. With 0.25 on every layer, M2 was 37% used and the first
+# detailed-routing pass left 4,890 end-of-line markers on M2, while M4 to M7 stayed below 20% used.
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
 # Read the total overflow from the router's congestion table
 # The router reports through the logger, so its messages are teed into a string.
 proc route_overflow {messages} {
