@@ -35,7 +35,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan place cts grt route eco final check-floorplan clean FORCE
+.PHONY: synth floorplan pdn scan place cts grt route eco final views check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -47,6 +47,7 @@ grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.gds $(BUILD)/route.png
+views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib
 
 # Write a stage's input hash, and touch the stamp only when the hash changes
 # Make compares dates, so a stage reruns only when the content of its inputs or settings has changed.
@@ -137,6 +138,18 @@ $(BUILD)/final.sha: $(BUILD)/9_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON)
 $(BUILD)/final.gds: $(BUILD)/final.sha
 	$(call run_stage,final,flow/final.tcl)
 	klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# Hand-off views: GDS, abstract, netlist, SPEF, SDC and one Liberty view per corner
+# The slow session extracts the SPEF that the fast one reads.
+$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/final.gds flow/views.tcl $(SDC)
+	@mkdir -p $(BUILD)/views
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	cp $(BUILD)/final.lef $(BUILD)/views/$(TOP).lef
+	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
+
+$(BUILD)/views/$(TOP)_ff.lib: $(BUILD)/views/$(TOP)_ss.lib
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
 
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py

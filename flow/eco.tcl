@@ -22,6 +22,51 @@ proc extract_routed {} {
 }
 extract_routed
 
+# Route the nets whose wires were removed
+# An ECO route on a routed block can stop with DRT-1231, a pin without an access point, on a net that the repair
+# did not touch. The wires of the nets named in those messages are then removed too, and the router runs again.
+proc route_touched {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::build_dir/reports/9_eco_drc.rpt -droute_end_iter 10 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 2 || ![string match *DRT-1231* "$log $message"]} {
+      error $message
+    }
+    set nets {}
+    foreach line [split "$log\n$message" \n] {
+      if {![string match *DRT-1231* $line]} {
+        continue
+      }
+      foreach token [regexp -all -inline {[^\s(),.]+(?:\.[^\s(),]+)*} $line] {
+        set iterm [$block findITerm $token]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+        set net [$block findNet $token]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $token $net
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      error "DRT-1231 named no net or pin that the ECO can route again: $message"
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: router stopped on pins without access, routing [dict size $nets] of their nets again"
+  }
+}
+
 # Read the misses
 # scan_en stays free, so that shift paths are judged with the functional ones.
 unset_case_analysis [get_ports scan_en]
@@ -73,8 +118,7 @@ while {($setup_before < 0 || $hold_before < 0) && $rounds < 2} {
   # Route the touched nets again
   # On this design each late router iteration walks the whole die for about 30 minutes, so the ECO's routing
   # stops after ten.
-  detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt \
-    -droute_end_iter 10 -verbose 1
+  route_touched
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   extract_routed

@@ -32,6 +32,7 @@ openroad_script() {
 
 # Layout to GDS
 step build make final BUILD="$build" THREADS="$threads"
+step views make views BUILD="$build" THREADS="$threads"
 
 # Sign-off, every check
 step signoff signoff_pass ${SIGNOFF_ARGS:-}
