@@ -70,40 +70,69 @@ proc route_touched {} {
 # Read the misses
 # scan_en stays free, so that shift paths are judged with the functional ones.
 unset_case_analysis [get_ports scan_en]
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui $setup_before] \
-  [sta::time_sta_ui $hold_before]]
+proc read_misses {label} {
+  set ::setup_worst [sta::worst_slack_cmd max]
+  set ::hold_worst [sta::worst_slack_cmd min]
+  # sta::max_fanout_violation_count crashes this OpenSTA build, so fanout goes to the report only.
+  set ::electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
+    $label [sta::time_sta_ui $::setup_worst] [sta::time_sta_ui $::hold_worst] $::electrical]
+}
+read_misses before
+
+# Record each instance's cell and place and each net's pins
+proc instance_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 
 # Repair the misses in place
+# Nets whose pins changed, and every net of a cell that the repair added, resized or moved, lose their wires, and
+# the router then routes those nets again. A removed buffer leaves its merged net with changed pins.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# Cells that the repair adds, resizes or moves lose their nets' wires, and the router then routes those nets again.
 set rounds 0
-while {($setup_before < 0 || $hold_before < 0) && $rounds < 2} {
+while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < 2} {
   incr rounds
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  set states_before [instance_states]
+  set pins_before [net_pins]
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5 -skip_gate_cloning
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 3 -setup_margin 0
   set_dont_use $hold_cells
   detailed_placement
   set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  set states_after [instance_states]
+  dict for {name state} $states_after {
+    if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
       continue
     }
-    foreach iterm [$inst getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
     }
   }
   dict for {name net} $touched {
@@ -122,10 +151,7 @@ while {($setup_before < 0 || $hold_before < 0) && $rounds < 2} {
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
   extract_routed
-  set setup_before [sta::worst_slack_cmd max]
-  set hold_before [sta::worst_slack_cmd min]
-  puts [format "eco: after round %d, worst setup %.1f ps, worst hold %.1f ps" $rounds \
-    [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
+  read_misses "after round $rounds"
 }
 set_case_analysis 0 [get_ports scan_en]
 check_supplies
@@ -144,9 +170,11 @@ with_output_to_variable timing_paths {
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -fields {slew cap fanout} -digits 1
 }
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set report [open $build_dir/reports/9_eco.rpt w]
 puts $report "Timing ECO of $top_name, func mode, slow and fast corners, extracted parasitics, $rounds rounds"
 puts $report $timing_summary
+puts $report $electrical
 puts $report $timing_paths
 close $report
 
