@@ -28,7 +28,12 @@ PDN_M9_PITCH ?= 10.0
 # Target placement density
 PLACE_DENSITY ?= 0.62
 
-export TOP BUILD THREADS FLOW_HOME SYNTH_PERIOD_PS PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH PLACE_DENSITY
+# Repair rounds of the routed-design ECO
+# Its first trial reroute left over a million router markers and broken nets (runs/07_routed_build.rst), so the ECO
+# only extracts and reports until its rerouting is fixed.
+ECO_ROUNDS ?= 0
+
+export TOP BUILD THREADS FLOW_HOME SYNTH_PERIOD_PS PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH PLACE_DENSITY ECO_ROUNDS
 export SDC_FILE := $(SDC)
 export SYNTH_NETLIST := $(BUILD)/synth.v
 
@@ -126,7 +131,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 
 # Timing ECO on the routed design
 $(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$^,$(SDC))
+	$(call stamp,$^,$(SDC) $(ECO_ROUNDS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	$(call run_stage,9_eco,flow/eco.tcl)

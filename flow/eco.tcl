@@ -14,7 +14,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
+# extract_parasitics drops the router's patches from the block, so the database is written before each extraction,
+# and nothing changes the design after the last one.
 proc extract_routed {} {
+  write_db $::build_dir/9_eco.odb
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/9_eco.spef
   read_spef -corner slow $::build_dir/9_eco.spef
@@ -105,7 +108,8 @@ proc net_pins {} {
 # the router then routes those nets again. A removed buffer leaves its merged net with changed pins.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set rounds 0
-while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < 2} {
+set round_limit $::env(ECO_ROUNDS)
+while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $round_limit} {
   incr rounds
   set states_before [instance_states]
   set pins_before [net_pins]
@@ -178,5 +182,4 @@ puts $report $electrical
 puts $report $timing_paths
 close $report
 
-write_db $build_dir/9_eco.odb
 puts "eco: wrote $build_dir/9_eco.odb"

@@ -26,5 +26,6 @@ if {$removed == 0} {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-write_abstract_lef $build_dir/final.lef
+# The abstract keeps each shape as drawn. Any bloat merges M7 wires across the reserved tracks between them.
+write_abstract_lef -bloat_factor 0 $build_dir/final.lef
 puts "final: wrote final.odb, final.def, final.v and final.lef in $build_dir"

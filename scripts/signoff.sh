@@ -26,8 +26,14 @@ spef() {
     echo "${file:-$parasitics/missing-$1.spef}"
 }
 
+# Run an OpenROAD script with leading VAR=value settings
 openroad_script() {
-    openroad -no_splash -exit -threads "$threads" "$@"
+    local settings=()
+    while [[ $1 == *=* ]]; do
+        settings+=("$1")
+        shift
+    done
+    env "${settings[@]}" openroad -no_splash -exit -threads "$threads" "$@"
 }
 
 # Layout to GDS
@@ -40,9 +46,9 @@ step signoff signoff_pass ${SIGNOFF_ARGS:-}
 # Own checks on the same layout
 step loop-slack env DB="$build/final.odb" SPEF="$(spef SS)" CLOCK_TREE_BUILT=1 \
     openroad -no_splash -no_init -exit scripts/loop_slack.tcl
-step check-floorplan env BUILD="$build" PLACED_DB="$build/final.odb" openroad_script scripts/check_floorplan.tcl
-step reserved-tracks env BUILD="$build" DB="$build/final.odb" openroad_script scripts/check_reserved_tracks.tcl
-step clock-trees env BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" openroad_script scripts/check_clock_trees.tcl
+step check-floorplan openroad_script BUILD="$build" PLACED_DB="$build/final.odb" scripts/check_floorplan.tcl
+step reserved-tracks openroad_script BUILD="$build" DB="$build/final.odb" scripts/check_reserved_tracks.tcl
+step clock-trees openroad_script BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" scripts/check_clock_trees.tcl
 step abstract scripts/check_abstract.py "$build/final.def" "$build/final.lef"
 step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains.txt"
 step xsim scripts/xsim.sh "$build/final.v"
