@@ -146,8 +146,10 @@ and the bench run or flow run that covers it. Bench runs are named by their
      - The obstructions are removed after the last routing or ECO step and
        before the abstract is written. A check holds the LEF to no M7 shape
        on a reserved track while it still covers the block's own M7 wires.
-     - Not built yet: the abstract is written by the hand-off stage of the
-       full flow.
+     - ``scripts/check_abstract.py`` in ``make signoff``: passed on the
+       abstract of the routed build of commit 861132e, which is written
+       without bloat, because the default bloat merged M7 wires into
+       2,269 obstructions over reserved tracks.
    * - DR-14
      - medium
      - Stripe width 19 with a bubble at the row end. Pixel 17 brings the write

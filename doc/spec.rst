@@ -493,7 +493,9 @@ one of the die and every third after it, is reserved for the statistics buses
 of the image signal processor. Each gets a routing obstruction along its full
 height before placement. These obstructions are removed again after the last
 routing step and before the abstract LEF is written, so that the abstract
-shows the block's own M7 wires and nothing on the reserved tracks.
+shows the block's own M7 wires and nothing on the reserved tracks. The
+abstract keeps every shape as drawn, because merged obstructions would
+cover the reserved tracks between neighbouring M7 wires.
 
 The grid has M1 and M2 follow-pins, M5 and M6 straps, minimum-width (32 nm)
 M7 straps on free tracks that join M6 to M8, VDD on the first free track

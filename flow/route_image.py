@@ -31,5 +31,5 @@ for name, number, color, filled in layers:
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.path.join(build, "route.png"), 1800, 1200)
+view.save_image(os.path.join(build, "route.png"), 1200, 800)
 print("image: wrote " + os.path.join(build, "route.png"))

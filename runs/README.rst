@@ -1,11 +1,15 @@
 Runs
 ====
 
-One row per run that reached a stage and decided something. Figures are at
+One row per run that reached a stage and decided something. ``signoff.csv``
+holds the figures of the last sign-off run, written by ``signoff run
+signoff/loupe_awb.toml --record``. Figures are at
 SS with 5% OCV in ``func`` mode; before the clock tree, clocks are ideal and
 hold is only indicative. From the clock tree on, setup is at SS and hold at
 FF, both with ``scan_en`` free so that the scan links are timed too. DRC
-is the router's own count of markers; no GDS has been checked yet.
+is the router's own count of markers, except in the sign-off rows, which
+give the sign-off command's routing and DRC counts and its worst slacks in
+each mode at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +124,58 @@ is the router's own count of markers; no GDS has been checked yet.
      - 0 router markers
      - 53,493
      - --
+   * - Global route, M2 and M3 freer (``07_routed_build.rst``)
+     - 3634e1b
+     - 2
+     - global route
+     - -4.2
+     - -16.6
+     - +4.1
+     - 0
+     - --
+     - 53,508
+     - 11,219 (with macros)
+   * - Detailed route (``07_routed_build.rst``)
+     - 3634e1b
+     - 2
+     - detailed route, 2 h 2 min
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - 53,508
+     - --
+   * - ECO reroute trial (``07_routed_build.rst``)
+     - a60a0b6
+     - 2
+     - ECO; stopped in the router
+     - +12.4 before
+     - --
+     - -14.3 before
+     - --
+     - 1,552,812 router markers
+     - 53,573
+     - --
+   * - First full sign-off run (``07_routed_build.rst``)
+     - a60a0b6
+     - 2
+     - sign-off, extracted
+     - +12.4
+     - 0
+     - -14.3 func, -88.1 shift
+     - --
+     - 22,122 routing, 16,119 DRC
+     - 53,508
+     - 7,612 (cells only)
+   * - Second full sign-off run (``07_routed_build.rst``)
+     - 861132e
+     - 2
+     - sign-off, extracted
+     - +12.4
+     - 0
+     - -14.3 func, -88.1 shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,508
+     - 7,612 (cells only)

@@ -8,76 +8,71 @@ right and top to bottom, and applies the weighted blend of K colour matrices.
 It is one flat hardened block in ASAP7, built for 850 MHz at SS, 0.63 V,
 100 C, with six single-port SRAMs and K = 2.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review findings with
-their tests are in [doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the hand-off views and what
+the top level provides are in [doc/integration.rst](doc/integration.rst), and
+the review findings with their tests are in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The first full pass has taken the design
-through scan stitching, clock trees and global routing, with every stage
-saved and every sign-off check that can judge a global-routed database
-passed. Detailed routing reached 0 router markers after 2 h 59 min, but the
-stage then stopped in filler placement before it wrote its database
-([runs/06_detailed_route.rst](runs/06_detailed_route.rst)), so no routed
-database, GDS or full sign-off run exists yet. A whole `signoff run
-signoff/loupe_awb.toml` at commit 7e6fe8d ends `SIGNOFF OPEN`: lock, design,
-bench, coverage, mutants, size and goals pass, and every layout, timing and
-deck check is open for want of a routed database, each listed in
-[signoff/pending](signoff/pending). The routing stage is fixed (commit
-79b517e) and has not run again.
+The design is not signed off. The whole flow has run from an empty build
+folder to GDS, and `make signoff` has run end to end at commit 861132e
+([runs/07_routed_build.rst](runs/07_routed_build.rst)). The sign-off command
+passed 21 checks, among them routing, DRC, LVS, equivalence, gate
+simulation, crossings, SDC and exceptions, and left four open: static IR
+drop, hold slack, clock-pin slew and signal slew. Setup is met in every mode
+and corner. A run of the command alone after the pending list was brought
+up to date ends `SIGNOFF OPEN`. Of the own checks, the clock-tree balance
+fails (the trees' means are 55.9 ps apart after routing), and loop slack,
+floorplan and chains, reserved tracks, abstract and scan shift pass. Each
+miss stands in [signoff/pending](signoff/pending) with its figure. The
+ECO stage only extracts and reports: its reroute broke the routed database
+in its first trial, so none of these misses has been repaired yet.
 
 RTL freeze: the RTL is frozen with the content of commit cf6b642. No result
-of this pass called for an RTL change. The outline from the frozen netlist
-is a die of 178.518 x 119.012 um (21,246 um2) with a core of
-174.150 x 112.320 um (specification, section Floorplan).
+called for an RTL change. The outline from the frozen netlist is a die of
+178.518 x 119.012 um (21,246 um2) with a core of 174.150 x 112.320 um
+(specification, section Floorplan).
 
-Layout figures come from the build of commit 915192b (placement, clock
-tree, global route; `runs/04_clock_tree.rst`, `runs/05_global_route.rst`),
-at 8 threads. The commits after it change the detailed-routing, ECO and
-checking stages, make the SDC reader stop on an error inside the SDC, and
-gate each scan output with `scan_en` at stitching; a
-second build with that gate was checked through placement only (chains,
-scan shift and four-state runs passed) before it was stopped. Function
-figures come from `signoff run --only lock,design,bench,coverage,mutants` at
-commit 79b517e. Preview figures are sign-off checks run on the
-global-routed database of the 915192b build through a copy of the
-configuration that names that database, which is not a sign-off run.
+Layout and sign-off figures come from the build of commit 861132e: synthesis
+to global route at 8 threads, detailed routing at 12, ECO and final stages
+at 4. Function figures come from the same sign-off run.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, 79b517e |
-| Latency | at most 32 cycles | 31 cycles | bench `workload`, 79b517e |
-| Output bit-exact with the model | every pixel | all ten runs pass at K = 2, 3 and 4 | `signoff --only bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | `signoff --only coverage`, 79b517e, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants`, 79b517e |
-| Placed cells | about 50,000 | 49,748 after placement, 53,493 after the tree and global route | `runs/05_global_route.rst`, 915192b |
-| Setup at 850 MHz, SS, 5% OCV | no negative slack | +7.3 ps, TNS 0, at global route | `runs/05_global_route.rst`, 915192b |
-| Hold at FF | no negative slack | +5.0 ps at global route, func mode with `scan_en` free so that scan links are timed | `runs/05_global_route.rst`, 915192b |
-| Horizontal loop slack | reported, no exception | +286 ps on the global-routed database, wires estimated from placement | `scripts/loop_slack.tcl`, 915192b |
-| Clock trees within 30 ps | means within 30 ps | axi_clk +2.1 ps from clk; clk skew 122.1 ps, axi_clk 9.2 ps | `scripts/check_clock_trees.tcl`, 915192b |
-| SLVT share | at most 32% | 16.1% at global route | `scripts/check_floorplan.tcl`, 915192b |
+| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 861132e |
+| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 861132e |
+| Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 861132e, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 861132e |
+| Placed cells | about 50,000 | 53,508 after routing (48,868 synthesized) | sign-off `size`, 861132e |
+| Setup at 850 MHz, SS, 5% OCV | no negative slack | +12.4 ps, extracted, every mode met | sign-off `slack`, 861132e |
+| Hold at SS, TT and FF | no negative slack | func FF -14.3 ps (15 endpoints), shift SS -88.1 ps from `scan_in[0]` | sign-off `slack`, 861132e, open |
+| Slew, capacitance, fanout | within limits | 78 pins over 320 ps at SS, worst 484 ps on the pixel outputs' reset branch | sign-off `electrical`, 861132e, open |
+| Clock-pin slew at TT | at most 60 ps | 81.1 ps on 46 of 6,932 pins | sign-off `clocks`, 861132e, open |
+| Horizontal loop slack | reported, no exception | +285 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 861132e |
+| Clock trees within 30 ps | means within 30 ps | axi_clk +55.9 ps from clk; clk skew 103.4 ps, axi_clk 9.3 ps | `scripts/check_clock_trees.tcl`, 861132e, open |
+| SLVT share | at most 32% | 16.2% of 53,508 cells | `scripts/check_floorplan.tcl`, 861132e |
 | Starting utilization | 53% | 53.01% | `scripts/check_floorplan.tcl` |
 | Outline | 3:2 rectangle | 178.518 x 119.012 um | `scripts/check_floorplan.tcl` |
-| Scan chains | 24 chains within one flop | 24 chains of 288 to 289; shift passes through all | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
-| Reserved M7 tracks | every third track free | 930 of 2,789 obstructed; M7 carries 0.3% of the routing demand | `runs/05_global_route.rst` |
-| Unknown control outputs after reset | none | none on the RTL and on the placed netlist with gated scan outputs; 15 scan outputs unknown on the 915192b netlists | `scripts/xsim.sh` |
-| Equivalence, RTL match, structure, crossings, gate simulation | pass | pass on the global-routed netlist (preview) | `runs/06_detailed_route.rst` |
-| Routing, DRC, LVS | clean | router reached 0 markers; database lost | `runs/06_detailed_route.rst` |
-| Static IR drop | at most 3% per rail | not run | open |
-| Timing with extracted parasitics, both modes | no negative slack | not run | open |
+| Scan chains | 24 chains within one flop | 24 chains of 288 to 289; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 861132e |
+| Reserved M7 tracks | no block wire on them | 0 of 938 signal and 1,206 supply M7 shapes on the 930 reserved tracks; abstract clean | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 861132e |
+| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 861132e |
+| Routing, DRC, LVS | clean | pass; the DRC deck ran on 44 of 216 windows | sign-off `routing`, `drc`, `lvs`, 861132e |
+| Static IR drop | at most 3% per rail | VDD 3.56%, VSS 3.01% | sign-off `ir`, 861132e, open |
+| Power, workload | reported | 36.9 mW (21.3 mW in the SRAMs, an estimate) | sign-off `power`, 861132e |
 
-Closed: the specification, interface and review table; the reference model;
-the complete RTL, frozen; the testbench with coverage and mutants, in CI;
-the constraints of both modes; the flow through global routing with scan
-stitching, clock trees and their repairs; the project's own checks (loop
-slack, floorplan and chains, reserved tracks, clock trees, abstract, scan
-shift and four-state simulations), each shown to fail on a broken input.
-Open: a routed database, the ECO, final and GDS stages (written, never
-run), the abstract check on a real abstract, timing views, and one `make
-signoff` end to end.
+Closed: the specification, interface, integration notes and review table;
+the reference model; the complete RTL, frozen; the testbench with coverage
+and mutants, in CI; the constraints of both modes; the flow from synthesis
+to GDS with scan stitching, clock trees, routing and the hand-off views
+(`make views`); the project's own checks, each shown to fail on a broken
+input. Open: the hold, slew and clock-slew repairs, which need an ECO whose
+reroute keeps the routed wires or a rerun from the clock tree; the balance
+of the two trees after routing; the static drop at the north edge.
 
 ## Build and test
 
@@ -101,9 +96,9 @@ The whole build and sign-off is
 
     make signoff
 
-which builds to GDS (`make final`), runs `signoff run
-signoff/loupe_awb.toml` with every check in both modes at both corners, and
-then the own checks on the same layout: loop slack with the extracted
+which builds to GDS (`make final`), writes the hand-off views (`make
+views`), runs `signoff run signoff/loupe_awb.toml` with every check in both
+modes at every corner, and then the own checks on the same layout: loop slack with the extracted
 parasitics, floorplan and chains, reserved M7 tracks, clock trees, the
 abstract, scan shift and the four-state run. It accepts only `SIGNOFF
 PASS`. `make check-selftest` runs every own check on a broken input.
@@ -122,11 +117,14 @@ Flow stages, each with a database in `build/flow/`:
 | `make route` | `flow/route.tcl` | `8_1_droute.odb`, `8_route.odb` (filled) |
 | `make eco` | `flow/eco.tcl` | `9_eco.odb` |
 | `make final` | `flow/final.tcl`, `flow/gds.py`, `flow/route_image.py` | `final.odb`, `final.def`, `final.v`, `final.lef`, `final.gds`, `route.png` |
+| `make views` | `flow/views.tcl` | `views/`: GDS, LEF, netlist, SPEF, SDC, `loupe_awb_ss.lib`, `loupe_awb_ff.lib` |
 
-Layout stages run at `THREADS=8` for the figures above, and a run repeats
-exactly only at the same thread count. Detailed routing took 3 hours on this
-machine. A stage reruns only when the content of its inputs changes. Keep `build/`
-as a link to a folder outside the checkout.
+A run repeats exactly only at the same thread count, and the figures above
+come from the thread counts given under Status. Detailed routing took 2 hours
+at 12 threads on this machine. A stage reruns only when the content of its
+inputs changes. Keep `build/` as a link to a folder outside the checkout.
+`ECO_ROUNDS` sets the ECO's repair rounds; it is 0 until the ECO's reroute
+keeps the routed wires (`runs/07_routed_build.rst`).
 
 ## Tools
 
