@@ -12,6 +12,21 @@ read_constraints $::env(SDC_FILE)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Speed up the AXI root delay
+# The clock-tree stage delayed the AXI root until the trees' means lay within 10 ps with estimated wires. Routed,
+# the core tree came out faster and axi_clk arrived 56 ps after clk at SS, which broke hold on the clk to axi_clk
+# read data. The delay cells are swapped to their SLVT twins, which have the same pins, so no wire changes. On the
+# routed build of commit 861132e this took the AXI mean from 442 to 395 ps against 387 ps for clk.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match axi_clk_delay_* [$inst getName]] && [regsub {_L$} $master _SL faster]} {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+}
+puts "eco: $swapped AXI root delay cells swapped to SLVT"
+
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
 # extract_parasitics drops the router's patches from the block, so the database is written before each extraction,
