@@ -147,7 +147,7 @@ and the bench run or flow run that covers it. Bench runs are named by their
        before the abstract is written. A check holds the LEF to no M7 shape
        on a reserved track while it still covers the block's own M7 wires.
      - ``scripts/check_abstract.py`` in ``make signoff``: passed on the
-       abstract of the routed build of commit 861132e, which is written
+       abstract of the routed build of commit 28f780d, which is written
        without bloat, because the default bloat merged M7 wires into
        2,269 obstructions over reserved tracks.
    * - DR-14

@@ -43,9 +43,7 @@ Clocks and resets
 ``clk`` and ``axi_clk`` must come from one source, with ``axi_clk`` divided
 by two and arriving within 20 ps of ``clk`` at the block's ports. Inside
 the block the two trees are built to arrive within 30 ps of each other at
-their registers, so a top-level tree only needs to match the two ports.
-The current routed build misses that target (``axi_clk`` 55.9 ps late), and
-its views include the difference. Hold each
+their registers, so a top-level tree only needs to match the two ports. Hold each
 reset for at least four cycles of its clock with the clock running.
 
 Power

@@ -181,3 +181,35 @@ IR drop, VDD                       3.56%                3.56%
 
 Not run or not judged: the DRC deck's other 172 windows, the ECO's repairs
 (off), and any rebuild of this layout at other thread counts.
+
+AXI root delay in SLVT
+----------------------
+
+The hold misses in ``func`` mode and the trees' balance share one cause,
+the twelve BUFx4 delay cells at the AXI root. A metal-free ECO step (commit
+28f780d) swaps them to their SLVT twins, which have the same pins, so the
+routed wires stay as they are. ``make signoff`` then ran again on that
+build:
+
+====================================  ===================  ===================
+Figure                                Before (861132e)     After (28f780d)
+====================================  ===================  ===================
+axi_clk mean arrival from clk, SS     +55.9 ps             +8.7 ps
+hold, func FF                         -14.3 ps, 15 ends    -2.9 ps, 6 ends
+hold, func TT                         -6.8 ps              +3.4 ps
+hold, shift SS                        -88.1 ps, 18 ends    -46.0 ps, 18 ends
+setup, SS                             +12.4 ps             +12.4 ps
+routing, DRC, LVS                     pass                 pass
+====================================  ===================  ===================
+
+::
+
+    PASS  tree balance                 axi_clk mean arrival +8.7 ps from clk (limit 30 ps)
+    SIGNOFF OPEN loupe_awb (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The remaining hold misses in ``shift`` mode start at the ``scan_in`` ports
+and at a few AXI-domain registers. They and the slew misses need new cells,
+which the ECO cannot place until its reroute keeps the routed wires: a
+reroute of the unchanged routed database at 3 threads showed 1,145 markers
+at 80% of its first pass, so the router rebuilds every net from the guides
+rather than keeping the existing wires.

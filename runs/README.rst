@@ -179,3 +179,14 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 53,508
      - 7,612 (cells only)
+   * - AXI root delay in SLVT, sign-off run (``07_routed_build.rst``)
+     - 28f780d
+     - 2
+     - sign-off, extracted
+     - +12.4
+     - 0
+     - -2.9 func, -46.0 shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,508
+     - 7,612 (cells only)

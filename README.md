@@ -19,51 +19,50 @@ the review findings with their tests are in
 ## Status
 
 The design is not signed off. The whole flow has run from an empty build
-folder to GDS, and `make signoff` has run end to end at commit 861132e
+folder to GDS, and `make signoff` has run end to end, last at commit 28f780d
 ([runs/07_routed_build.rst](runs/07_routed_build.rst)). The sign-off command
-passed 21 checks, among them routing, DRC, LVS, equivalence, gate
-simulation, crossings, SDC and exceptions, and left four open: static IR
-drop, hold slack, clock-pin slew and signal slew. Setup is met in every mode
-and corner. A run of the command alone after the pending list was brought
-up to date ends `SIGNOFF OPEN`. Of the own checks, the clock-tree balance
-fails (the trees' means are 55.9 ps apart after routing), and loop slack,
-floorplan and chains, reserved tracks, abstract and scan shift pass. Each
-miss stands in [signoff/pending](signoff/pending) with its figure. The
-ECO stage only extracts and reports: its reroute broke the routed database
-in its first trial, so none of these misses has been repaired yet.
+ends `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS,
+equivalence, gate simulation, crossings, SDC and exceptions, and four stay
+open: static IR drop, hold slack, clock-pin slew and signal slew. Setup is
+met in every mode and corner. All the own checks pass: loop slack,
+floorplan and chains, reserved tracks, clock trees, abstract, scan shift
+and the four-state run. Each miss stands in [signoff/pending](signoff/pending)
+with its figure. The ECO stage adds no cells, because its reroute broke the
+routed database in its first trial; its one repair is a Vt swap of the AXI
+root delay cells, which needs no new wires.
 
 RTL freeze: the RTL is frozen with the content of commit cf6b642. No result
 called for an RTL change. The outline from the frozen netlist is a die of
 178.518 x 119.012 um (21,246 um2) with a core of 174.150 x 112.320 um
 (specification, section Floorplan).
 
-Layout and sign-off figures come from the build of commit 861132e: synthesis
+Layout and sign-off figures come from the build of commit 28f780d: synthesis
 to global route at 8 threads, detailed routing at 12, ECO and final stages
 at 4. Function figures come from the same sign-off run.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 861132e |
-| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 861132e |
+| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 28f780d |
+| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 28f780d |
 | Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 861132e, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 861132e |
-| Placed cells | about 50,000 | 53,508 after routing (48,868 synthesized) | sign-off `size`, 861132e |
-| Setup at 850 MHz, SS, 5% OCV | no negative slack | +12.4 ps, extracted, every mode met | sign-off `slack`, 861132e |
-| Hold at SS, TT and FF | no negative slack | func FF -14.3 ps (15 endpoints), shift SS -88.1 ps from `scan_in[0]` | sign-off `slack`, 861132e, open |
-| Slew, capacitance, fanout | within limits | 78 pins over 320 ps at SS, worst 484 ps on the pixel outputs' reset branch | sign-off `electrical`, 861132e, open |
-| Clock-pin slew at TT | at most 60 ps | 81.1 ps on 46 of 6,932 pins | sign-off `clocks`, 861132e, open |
-| Horizontal loop slack | reported, no exception | +285 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 861132e |
-| Clock trees within 30 ps | means within 30 ps | axi_clk +55.9 ps from clk; clk skew 103.4 ps, axi_clk 9.3 ps | `scripts/check_clock_trees.tcl`, 861132e, open |
-| SLVT share | at most 32% | 16.2% of 53,508 cells | `scripts/check_floorplan.tcl`, 861132e |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 28f780d, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 28f780d |
+| Placed cells | about 50,000 | 53,508 after routing (48,868 synthesized) | sign-off `size`, 28f780d |
+| Setup at 850 MHz, SS, 5% OCV | no negative slack | +12.4 ps, extracted, every mode met | sign-off `slack`, 28f780d |
+| Hold at SS, TT and FF | no negative slack | func FF -2.9 ps (6 endpoints), shift SS -46.0 ps (18 endpoints, from `scan_in` ports and AXI registers) | sign-off `slack`, 28f780d, open |
+| Slew, capacitance, fanout | within limits | 78 pins over 320 ps at SS, worst 484 ps on the pixel outputs' reset branch | sign-off `electrical`, 28f780d, open |
+| Clock-pin slew at TT | at most 60 ps | 81.1 ps on 46 of 6,932 pins | sign-off `clocks`, 28f780d, open |
+| Horizontal loop slack | reported, no exception | +285 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 28f780d |
+| Clock trees within 30 ps | means within 30 ps | axi_clk +8.7 ps from clk; clk skew 103.4 ps, axi_clk 9.4 ps | `scripts/check_clock_trees.tcl`, 28f780d |
+| SLVT share | at most 32% | 16.2% of 53,508 cells | `scripts/check_floorplan.tcl`, 28f780d |
 | Starting utilization | 53% | 53.01% | `scripts/check_floorplan.tcl` |
 | Outline | 3:2 rectangle | 178.518 x 119.012 um | `scripts/check_floorplan.tcl` |
-| Scan chains | 24 chains within one flop | 24 chains of 288 to 289; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 861132e |
-| Reserved M7 tracks | no block wire on them | 0 of 938 signal and 1,206 supply M7 shapes on the 930 reserved tracks; abstract clean | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 861132e |
-| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 861132e |
-| Routing, DRC, LVS | clean | pass; the DRC deck ran on 44 of 216 windows | sign-off `routing`, `drc`, `lvs`, 861132e |
-| Static IR drop | at most 3% per rail | VDD 3.56%, VSS 3.01% | sign-off `ir`, 861132e, open |
-| Power, workload | reported | 36.9 mW (21.3 mW in the SRAMs, an estimate) | sign-off `power`, 861132e |
+| Scan chains | 24 chains within one flop | 24 chains of 288 to 289; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 28f780d |
+| Reserved M7 tracks | no block wire on them | 0 of 924 signal and 1,206 supply M7 shapes on the 930 reserved tracks; abstract clean | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 28f780d |
+| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 28f780d |
+| Routing, DRC, LVS | clean | pass; the DRC deck ran on 44 of 216 windows | sign-off `routing`, `drc`, `lvs`, 28f780d |
+| Static IR drop | at most 3% per rail | VDD 3.56%, VSS 3.01% | sign-off `ir`, 28f780d, open |
+| Power, workload | reported | 36.9 mW (21.3 mW in the SRAMs, an estimate) | sign-off `power`, 28f780d |
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the complete RTL, frozen; the testbench with coverage
@@ -71,8 +70,8 @@ and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching, clock trees, routing and the hand-off views
 (`make views`); the project's own checks, each shown to fail on a broken
 input. Open: the hold, slew and clock-slew repairs, which need an ECO whose
-reroute keeps the routed wires or a rerun from the clock tree; the balance
-of the two trees after routing; the static drop at the north edge.
+reroute keeps the routed wires or a rerun from the clock tree; the static
+drop at the north edge.
 
 ## Build and test
 
@@ -123,8 +122,8 @@ A run repeats exactly only at the same thread count, and the figures above
 come from the thread counts given under Status. Detailed routing took 2 hours
 at 12 threads on this machine. A stage reruns only when the content of its
 inputs changes. Keep `build/` as a link to a folder outside the checkout.
-`ECO_ROUNDS` sets the ECO's repair rounds; it is 0 until the ECO's reroute
-keeps the routed wires (`runs/07_routed_build.rst`).
+`ECO_ROUNDS` sets the ECO's repair rounds that add cells and reroute; it is
+0 until the ECO's reroute keeps the routed wires (`runs/07_routed_build.rst`).
 
 ## Tools
 
