@@ -23,8 +23,9 @@ folder to GDS, and `make signoff` has run end to end, last at commit 28f780d
 ([runs/07_routed_build.rst](runs/07_routed_build.rst)). The sign-off command
 ends `SIGNOFF OPEN`: 24 checks pass, among them routing, DRC, LVS,
 equivalence, gate simulation, crossings, SDC and exceptions, and four stay
-open: static IR drop, hold slack, clock-pin slew and signal slew. Setup is
-met in every mode and corner. All the own checks pass: loop slack,
+open: static IR drop, hold slack, clock-pin slew and signal slew, so `make
+signoff`, which accepts only `SIGNOFF PASS`, fails. Setup is met in every
+mode and corner. All the own checks pass: loop slack,
 floorplan and chains, reserved tracks, clock trees, abstract, scan shift
 and the four-state run. Each miss stands in [signoff/pending](signoff/pending)
 with its figure. The ECO stage adds no cells, because its reroute broke the
