@@ -67,8 +67,10 @@ route), and the first pass ended with 1,552,812 markers, followed by
 ``s_axi_araddr[4]``, before the session ended. The stage now takes its
 number of repair rounds from ``ECO_ROUNDS``, which is 0, so it only
 extracts and reports until its reroute is fixed. A reroute of the unchanged
-routed database was started to see whether the router keeps existing wires
-at all; it had not finished when this record was written.
+routed database (3 threads) assigned tracks to the same 64,000 wires and
+showed 1,145 markers at 80% of its first pass before it was stopped, so the
+router appears to rebuild every net from its guides rather than keep the
+existing wires.
 
 First full sign-off run
 -----------------------
@@ -209,7 +211,5 @@ routing, DRC, LVS                     pass                 pass
 
 The remaining hold misses in ``shift`` mode start at the ``scan_in`` ports
 and at a few AXI-domain registers. They and the slew misses need new cells,
-which the ECO cannot place until its reroute keeps the routed wires: a
-reroute of the unchanged routed database at 3 threads showed 1,145 markers
-at 80% of its first pass, so the router rebuilds every net from the guides
-rather than keeping the existing wires.
+which the ECO cannot place until its reroute keeps the routed wires (see
+ECO reroute above).
