@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 50,000 placed cells at K = 3
+# Twice the planned 50,000 placed cells
 cells = 100000
 
 [limits]
@@ -80,3 +80,8 @@ min = 850.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: 178.518 x 119.012 um, 3:2, from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21246
