@@ -20,10 +20,11 @@ SYNTH_PERIOD_PS ?= 1176
 SDC ?= constraints/func.sdc
 
 # Power grid strap pitches in um
-# The M7 pitch must be a multiple of the 0.192 um period of the reserved tracks.
-PDN_M7_PITCH ?= 9.984
-PDN_M8_PITCH ?= 10.0
-PDN_M9_PITCH ?= 10.0
+# The M7 pitch must be a multiple of the 0.192 um period of the reserved tracks. Each M7 strap takes a signal track.
+# The pitches come from static drop runs on the routed build of commit 28f780d (runs/08_closure.rst).
+PDN_M7_PITCH ?= 4.992
+PDN_M8_PITCH ?= 5.6
+PDN_M9_PITCH ?= 5.6
 
 # Target placement density
 PLACE_DENSITY ?= 0.62

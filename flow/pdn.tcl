@@ -45,8 +45,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset \
   -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M9_PITCH) -offset 1.0
+# M8 and M9 carry the current across the block from the bumps, and at 0.4 ohm a square their straps set most of the
+# drop. The straps are 1.8 um wide, just under the 1.805 um above which a via from M7 needs two cuts, and 1.0 um
+# apart, the spacing that the kit asks of such wide wires.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch $::env(PDN_M8_PITCH) -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch $::env(PDN_M9_PITCH) -offset 1.0
 
 # Connect the layers
 # Default via arrays from M6 up break the cut spacing rules, so those connections get explicit cut pitches.

@@ -9,8 +9,8 @@ related_clocks = [["clk", "axi_clk"]]
 [power]
 workload = "test=workload"
 # Bumps: each rail every 50 um in both directions, fed on its nearest M9 strap (printed by scripts/bump_points.tcl)
-sources.VDD = [["M9", 16.360, 14.660], ["M9", 66.360, 14.660], ["M9", 116.360, 14.660], ["M9", 166.360, 14.660], ["M9", 16.360, 64.660], ["M9", 66.360, 64.660], ["M9", 116.360, 64.660], ["M9", 166.360, 64.660]]
-sources.VSS = [["M9", 43.160, 39.660], ["M9", 93.160, 39.660], ["M9", 143.160, 39.660], ["M9", 43.160, 89.660], ["M9", 93.160, 89.660], ["M9", 143.160, 89.660]]
+sources.VDD = [["M9", 17.160, 14.660], ["M9", 61.960, 14.660], ["M9", 112.360, 14.660], ["M9", 162.760, 14.660], ["M9", 17.160, 64.660], ["M9", 61.960, 64.660], ["M9", 112.360, 64.660], ["M9", 162.760, 64.660]]
+sources.VSS = [["M9", 42.360, 39.660], ["M9", 87.160, 39.660], ["M9", 137.560, 39.660], ["M9", 42.360, 89.660], ["M9", 87.160, 89.660], ["M9", 137.560, 89.660]]
 
 # Kit SRAMs: grid banks and line memory
 [[macro]]
