@@ -18,6 +18,7 @@ endif
 SYNTH_SCRIPT ?= flow/synth.tcl
 SYNTH_PERIOD_PS ?= 1176
 SDC ?= constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 # Power grid strap pitches in um
 # The M7 pitch must be a multiple of the 0.192 um period of the reserved tracks. Each M7 strap takes a signal track.
@@ -53,7 +54,7 @@ grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.gds $(BUILD)/route.png
-views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib
+views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib $(BUILD)/views/$(TOP)_shift.sdc $(BUILD)/views/$(TOP).lef
 
 # Write a stage's input hash, and touch the stamp only when the hash changes
 # Make compares dates, so a stage reruns only when the content of its inputs or settings has changed.
@@ -67,7 +68,7 @@ endef
 define run_stage
 	@echo "make: $(1) started"
 	@start=$$(date +%s); \
-	$(OPENROAD) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	$(3) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log && \
 	echo "make: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/runtime.txt
 endef
 
@@ -109,19 +110,21 @@ $(BUILD)/5_place.sha: $(BUILD)/4_scan.odb $(SDC) flow/place.tcl flow/stitch.tcl 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sha
 	$(call run_stage,5_place,flow/place.tcl)
 
-# Clock trees and their timing repair
-$(BUILD)/6_cts.sha: $(BUILD)/5_place.odb $(SDC) flow/cts.tcl $(FLOW_COMMON) FORCE
+# Clock trees and their timing repair, in functional and then in shift mode
+$(BUILD)/6_cts.sha: $(BUILD)/5_place.odb $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/trees.tcl flow/restitch.tcl flow/stitch.tcl flow/hold.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(SDC))
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.sha
 	$(call run_stage,6_cts,flow/cts.tcl)
+	$(call run_stage,6_cts_shift_hold,flow/hold.tcl,HOLD_STAGE=6_cts)
 
-# Global routing and its timing repair
-$(BUILD)/7_grt.sha: $(BUILD)/6_cts.odb $(SDC) flow/grt.tcl $(FLOW_COMMON) FORCE
+# Global routing and its timing repair, in functional and then in shift mode
+$(BUILD)/7_grt.sha: $(BUILD)/6_cts.odb $(SDC) $(SHIFT_SDC) flow/grt.tcl flow/trees.tcl flow/hold.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(SDC))
 
 $(BUILD)/7_grt.odb: $(BUILD)/7_grt.sha
 	$(call run_stage,7_grt,flow/grt.tcl)
+	$(call run_stage,7_grt_shift_hold,flow/hold.tcl,HOLD_STAGE=7_grt)
 
 # Detailed routing and fill
 $(BUILD)/8_route.sha: $(BUILD)/7_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE
@@ -145,17 +148,30 @@ $(BUILD)/final.gds: $(BUILD)/final.sha
 	$(call run_stage,final,flow/final.tcl)
 	klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
-# Hand-off views: GDS, abstract, netlist, SPEF, SDC and one Liberty view per corner
-# The slow session extracts the SPEF that the fast one reads.
+# Hand-off views: GDS, abstract, netlist, SPEF, SDC of both modes and one Liberty view per corner
+# The slow session extracts the SPEF that the other sessions read.
 $(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/final.gds flow/views.tcl $(SDC)
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
-	cp $(BUILD)/final.lef $(BUILD)/views/$(TOP).lef
 	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
 
 $(BUILD)/views/$(TOP)_ff.lib: $(BUILD)/views/$(TOP)_ss.lib
 	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+
+$(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_ss.lib $(SHIFT_SDC)
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
+
+# Abstract from the final database
+$(BUILD)/views/$(TOP).lef: $(BUILD)/final.gds flow/abstract.tcl flow/setup.tcl
+	@mkdir -p $(BUILD)/views
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/abstract.log
+
+# Liberty views against the block's own timing
+.PHONY: check-views
+check-views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib scripts/check_liberty.tcl $(BUILD)/views/$(TOP)_shift.sdc $(BUILD)/views/$(TOP).lef
+	VIEW_CORNER=slow $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty_ss.log
+	VIEW_CORNER=fast $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty_ff.log
 
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py

@@ -411,8 +411,9 @@ Clock trees
 
 Each clock gets a buffered tree of BUFx4, BUFx8 and BUFx12 cells, built on M4
 to M7 and estimated on M5, whose resistance (19 ohm/um) is well below the
-kit's default clock wire. The tree builder balances the ungated registers
-against the branches behind the clock gates. Two further steps follow it:
+kit's default clock wire. The tree builder clusters the registers into
+leaves of at most 16 within 40 um and balances the ungated registers against
+the branches behind the clock gates. Further steps follow it:
 
 - The SRAM clock pins are taken off the net before the tree is built. Each
   SRAM then gets a BUFx8 beside its clock pin, fed from the core-tree buffer
@@ -420,28 +421,57 @@ against the branches behind the clock gates. Two further steps follow it:
   SRAM clock covers the 50 ps hold time of every SRAM input and lengthens
   the read paths, the longest from any register, while the write paths keep
   most of a period.
-- The AXI tree, with 89 registers, is delayed at its root by BUFx4 cells
-  until its mean arrival lies within 10 ps of the core tree's, so that the
-  two trees arrive within 30 ps of each other.
+- Every clock net that drives only registers and clock gates is checked for
+  spread loads. The tree builder gives a net with few sinks one buffer
+  however far apart they lie, so a gated branch whose registers are spread
+  across the core saw slow clock edges at its far end. A net whose loads span
+  more than 40 um is cut into groups of at most 16 within 40 um, each with a
+  BUFx4 at its centre.
+- The AXI tree, with 89 registers, is delayed at its root by BUFx4 cells of
+  about 24 ps each, and its finer setting swaps single delay cells between
+  their LVT and SLVT versions, about 4 ps each.
 
-The SDC is then read again, so that the port budgets count from each tree's
-mean arrival, and setup is repaired at SS and hold at FF with ``scan_en``
-free, which times the scan links as well.
+The AXI root delay is set from routed figures, because the trees do not keep
+their estimated balance. In the build of commit 28f780d the AXI tree's mean
+arrival was 11.6 ps ahead of the core tree's by placement estimate after the
+tree stage and 55.9 ps behind it once routed and extracted, a shift of
+67 ps. The tree stage therefore sets the AXI tree to lead the core tree by
+67 ps by estimate. The repairs before routing add the same 67 ps to
+``axi_clk`` as source latency, so that they time the paths between the
+clocks as they will be once routed. After routing, the ECO stage measures
+both trees on the extracted database and swaps delay cells until the means
+lie within 5 ps of each other, which changes no wire.
+
+The scan chains are then reordered by clock leaf (see below), the SDC is
+read again so that the port budgets count from each tree's mean arrival, and
+setup is repaired at SS and hold at FF with ``scan_en`` free, which times the
+scan links as well. A second session repairs hold with the shift-mode
+constraints, which give ``scan_in`` a hold check that the functional ones do
+not.
 
 Scan and clock gating
 ---------------------
 
-Full scan uses 24 chains balanced to within one flop, stitched by location
-after global placement. ``scan_en`` drives the test pin of every clock gate
-and blocks every SRAM's chip enable inside its wrapper (``loupe_sram_256x32``,
-``loupe_sram_256x64``). The RTL holds the scan ports, with ``scan_out`` tied
-low until the chains are stitched. The kit's scan flop has only an inverted
-output, so every flop inverts and a chain of odd length returns its data
-inverted. Each ``scan_out`` is the last flop of its chain ANDed with
-``scan_en``, because most chains end on a data flop without a reset, and the
-output is then low and known in functional mode. The AXI flops lead the first
-chain, so only that chain changes clock, and no chain ends on a
-synchronizer's first stage.
+Full scan uses 24 chains balanced to within one flop. ``scan_en`` drives the
+test pin of every clock gate and blocks every SRAM's chip enable inside its
+wrapper (``loupe_sram_256x32``, ``loupe_sram_256x64``). The RTL holds the
+scan ports, with ``scan_out`` tied low until the chains are stitched. The
+kit's scan flop has only an inverted output, so every flop inverts and a
+chain of odd length returns its data inverted. Each ``scan_out`` is the last
+flop of its chain ANDed with ``scan_en``, because most chains end on a data
+flop without a reset, and the output is then low and known in functional
+mode.
+
+The chains are stitched by location after global placement, and stitched
+again after the clock trees are built. The second order groups the flops by
+the clock leaf that drives them, takes the leaves in the same location order
+and, within a leaf, each next flop nearest the last one. Consecutive flops on
+one leaf see no skew between them, so far fewer scan links need hold
+buffers. The AXI flops lead the first chain, so exactly one link changes
+clock, from ``axi_clk`` to ``clk``. That link is timed and repaired like any
+other, because the clocks are synchronous and their skew is bounded, and it
+needs no lock-up latch. No chain ends on a synchronizer's first stage. The
+final order is in ``reports/scan_chains_cts.txt`` of the build.
 
 Floorplan
 ---------
@@ -492,17 +522,49 @@ with a 64 nm pitch, and every third M7 track across the outline, the first
 one of the die and every third after it, is reserved for the statistics buses
 of the image signal processor. Each gets a routing obstruction along its full
 height before placement. These obstructions are removed again after the last
-routing step and before the abstract LEF is written, so that the abstract
-shows the block's own M7 wires and nothing on the reserved tracks. The
-abstract keeps every shape as drawn, because merged obstructions would
-cover the reserved tracks between neighbouring M7 wires.
+routing step. The abstract LEF covers M1 to M6 and M8 over the whole block
+and, on M7, only the free tracks that carry the block's own M7 shapes, so
+every reserved track stays open in it.
 
-The grid has M1 and M2 follow-pins, M5 and M6 straps, minimum-width (32 nm)
-M7 straps on free tracks that join M6 to M8, VDD on the first free track
-after a reserved track and VSS on the second, and M8 and M9 straps. A wider
-M7 wire would need 72 nm of spacing and block the reserved track beside it.
-The supply is fed at points on M9 that stand for the chip's bumps, and the
-static drop limit is 3% per rail.
+The grid has M1 and M2 follow-pins, M5 and M6 straps at a 5.4 um pitch,
+minimum-width (32 nm) M7 straps on free tracks that join M6 to M8, VDD on the
+first free track after a reserved track and VSS on the second, and M8 and M9
+straps. A wider M7 wire would need 72 nm of spacing and block the reserved
+track beside it.
+
+==========  ========  ========  ==========================================
+Layer       Width     Pitch     Reason
+==========  ========  ========  ==========================================
+M7          32 nm     4.992 um  takes two of every 52 free tracks
+M8, M9      1.8 um    5.6 um    below the 1.805 um above which a via from
+                                M7 needs two cuts, 1.0 um apart
+==========  ========  ========  ==========================================
+
+The supply is fed at points on M9 that stand for the chip's bumps, one per
+rail every 50 um in both directions on the rail's nearest M9 strap (see the
+integration notes), and the static drop limit is 3% per rail. M8 and M9 have
+0.4 ohm a square and set most of the drop. On the routed build of commit
+28f780d the old grid (M8 and M9 1.6 um wide at a 10 um pitch, M7 at
+9.984 um) dropped 3.56% on VDD at the north edge beside the SRAMs. The
+widened M8 and M9 straps alone gave 2.17%, and with the M7 pitch halved
+2.03%.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Setup is repaired at SS and hold at FF, with both corners loaded, after the
+clock trees and again on the global routes. Each hold repair keeps a margin
+of 10 ps. The repairs before routing see the trees through estimated wires,
+and on the build of commit 28f780d the worst hold fell from +4.1 ps at
+global routing to -14.3 ps once routed and extracted, mostly from the AXI
+tree's routed shift that the source latency above now models. The margin
+covers the remaining difference between estimate and extraction.
+
+After the last timing repair on the global routes, the leaf nets of the reset
+distribution are cut into groups of at most 24 loads within 40 um, each with
+a BUFx4, and slew and capacitance are repaired on the final routes, followed
+by setup and hold. Without this the timing repairs had left one BUFx24
+driving 57 pixel output gates over 51 um at 484 ps of slew.
 
 Verification
 ------------

@@ -184,3 +184,18 @@ proc check_constrained {} {
   }
   puts "check: every endpoint constrained ($bounded by a path delay alone)"
 }
+
+# Read the total overflow from the router's congestion table
+# The router reports through the logger, so its messages are teed into a string.
+proc route_overflow {messages} {
+  set overflow ""
+  foreach line [split $messages "\n"] {
+    if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+      set overflow $total
+    }
+  }
+  if {$overflow eq ""} {
+    utl::error FLW 702 "No congestion table in the router's messages."
+  }
+  return $overflow
+}

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/trees.tcl
 
 read_kit_corners
 read_db $build_dir/5_place.odb
@@ -104,36 +105,32 @@ dict for {sram net} $sram_pins {
 }
 global_connect
 
+# Split clock nets whose registers are spread
+# Groups of at most 16 registers within 40 um match the tree builder's own sink clusters.
+estimate_parasitics -placement
+split_spread_clock_nets 40 16 BUFx4_ASAP7_75t_L
+
 # Legalize the clock buffers
 detailed_placement
 estimate_parasitics -placement
 
 # Balance the AXI tree against the core tree
-# Every path between the clocks is a one-cycle path, so the smaller AXI tree is delayed at its root until its mean
-# arrival at the registers lies within 10 ps of the core tree's at the slow corner.
-proc tree_means {} {
-  estimate_parasitics -placement
-  return [list [mean_clock_arrival clk slow] [mean_clock_arrival axi_clk slow]]
-}
-set axi_root [[[$block findBTerm axi_clk] getNet] getName]
-lassign [tree_means] core_mean axi_mean
-puts [format "cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
-for {set added 0} {$core_mean - $axi_mean > 10 && $added < 24} {incr added} {
-  set root_net [get_nets [string map {[ \\[ ] \\]} $axi_root]]
-  insert_buffer -net $root_net -buffer_cell BUFx4_ASAP7_75t_L -buffer_name axi_clk_delay_$added \
-    -net_name axi_clk_delay_$added
-  lassign [tree_means] core_mean axi_mean
-  puts [format "cts: delay buffer %d, mean arrival clk %.1f ps, axi_clk %.1f ps" $added $core_mean $axi_mean]
-}
-if {abs($core_mean - $axi_mean) > 30} {
-  utl::error FLW 602 [format "The trees' mean arrivals differ by %.1f ps." [expr {$core_mean - $axi_mean}]]
-}
+# The root delay leads the core tree by the routed shift set in setup.tcl, and the ECO stage trims it on the
+# extracted database.
+trim_axi_root -$axi_routed_shift 5 1 {estimate_parasitics -placement}
 detailed_placement
 global_connect
+
+# Reorder the scan chains by clock leaf
+# Placement stitched the chains before the trees existed. Flops on one leaf see no skew between them, so ordering
+# by leaf leaves far fewer scan links for hold repair.
+source [file dirname [info script]]/restitch.tcl
+restitch_scan_chains 24 $build_dir/reports/scan_chains_cts.txt
 
 # Read the constraints again for the built trees
 # The port budgets now count from each tree's mean arrival at its registers.
 read_constraints $::env(SDC_FILE)
+set_clock_latency -source $axi_routed_shift [get_clocks axi_clk]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -145,9 +142,8 @@ report_worst_slack -min
 # are freed for hold, since one of them replaces two or three buffers.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -skip_gate_cloning
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 global_connect
@@ -172,9 +168,11 @@ with_output_to_variable timing_summary {
   report_design_area
 }
 puts -nonewline $timing_summary
-lassign [tree_means] core_mean axi_mean
-set means [format "mean arrival clk %.1f ps, axi_clk %.1f ps, difference %.1f ps" $core_mean $axi_mean \
-  [expr {$core_mean - $axi_mean}]]
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk slow]
+set axi_mean [mean_clock_arrival axi_clk slow]
+set means [format "mean arrival clk %.1f ps, axi_clk %.1f ps with %d ps source latency for its routed shift" \
+  $core_mean $axi_mean $axi_routed_shift]
 puts "cts: $means"
 with_output_to_variable timing_paths {
   report_checks -path_delay max -group_path_count 10 -format end
@@ -189,5 +187,5 @@ puts $report $means
 puts $report $timing_paths
 close $report
 
-write_db $build_dir/6_cts.odb
-puts "cts: wrote $build_dir/6_cts.odb"
+write_db $build_dir/6_cts_func.odb
+puts "cts: wrote $build_dir/6_cts_func.odb"

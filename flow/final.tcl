@@ -1,4 +1,4 @@
-# Loupe-AWB final database, netlist and abstract
+# Loupe-AWB final database and netlist
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
@@ -26,6 +26,4 @@ if {$removed == 0} {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-# The abstract keeps each shape as drawn. Any bloat merges M7 wires across the reserved tracks between them.
-write_abstract_lef -bloat_factor 0 $build_dir/final.lef
-puts "final: wrote final.odb, final.def, final.v and final.lef in $build_dir"
+puts "final: wrote final.odb, final.def and final.v in $build_dir"

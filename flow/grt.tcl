@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/trees.tcl
 
 read_kit_corners
 read_db $build_dir/6_cts.odb
@@ -9,30 +10,13 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+set_clock_latency -source $axi_routed_shift [get_clocks axi_clk]
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route on M2 to M7
 # The reserved M7 tracks carry routing obstructions from the floorplan, so the router leaves them free.
-# M2 and M3 keep more room for pin access. With 0.25 on every layer, M2 was 37% used and the first
-# detailed-routing pass left 4,890 end-of-line markers on M2, while M4 to M7 stayed below 20% used.
-set_global_routing_layer_adjustment $signal_layers 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-# Read the total overflow from the router's congestion table
-# The router reports through the logger, so its messages are teed into a string.
-proc route_overflow {messages} {
-  set overflow ""
-  foreach line [split $messages "\n"] {
-    if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
-      set overflow $total
-    }
-  }
-  if {$overflow eq ""} {
-    utl::error FLW 702 "No congestion table in the router's messages."
-  }
-  return $overflow
-}
+set_routing_adjustments
 
 pin_access
 utl::teeStringBegin
@@ -53,15 +37,37 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_congestion_timing.rpt
+
+# Bound the reset tree and repair slew and capacitance again
+# The timing repairs resize and remove buffers after the first electrical repair. In the build of commit 28f780d they
+# left one BUFx24 driving 57 pixel output gates over 51 um, at 484 ps of slew. Each reset leaf net is therefore cut
+# into groups of at most 24 loads within 40 um, and slew and capacitance are repaired on the final routes. Setup and
+# then hold are repaired once more for the new buffers.
+global_route -start_incremental
+bound_reset_tree 40 24 BUFx4_ASAP7_75t_L
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5
 set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $build_dir/reports/7_congestion_timing.rpt
+  -congestion_report_file $build_dir/reports/7_congestion_final.rpt
 set messages [utl::teeStringEnd]
 set overflow [route_overflow $messages]
 set_case_analysis 0 [get_ports scan_en]
@@ -97,5 +103,5 @@ puts $report $timing_paths
 close $report
 puts "grt: overflow after repair $overflow"
 
-write_db $build_dir/7_grt.odb
-puts "grt: wrote $build_dir/7_grt.odb"
+write_db $build_dir/7_grt_func.odb
+puts "grt: wrote $build_dir/7_grt_func.odb"

@@ -66,6 +66,18 @@ set reserved_layer M7
 set reserved_period 3
 set reserved_width 0.024
 
+# Routed shift of the AXI tree
+# Routed, the trees do not keep their estimated balance. In the build of commit 28f780d the AXI tree's mean arrival
+# was 11.6 ps ahead of the core tree's by placement estimate after the tree stage and 55.9 ps behind it once routed
+# and extracted. The tree stage therefore makes the AXI tree lead by this shift, the repairs before routing add it
+# to axi_clk as source latency so that they see the routed balance, and the ECO stage trims the root delay on the
+# extracted database.
+set axi_routed_shift 67
+
+# Hold margin of the repairs before routing
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Cells the flow adds
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
@@ -73,6 +85,15 @@ set scan_tie_cell scan_tie_low
 set scan_tie_net scan_tie_low_net
 set plain_flop_pattern {DFFHQNx*_ASAP7_75t_L}
 set scan_flop_pattern {SDFHx*_ASAP7_75t_L}
+
+# Set the global router's layer adjustments
+# M2 and M3 keep more room for pin access. With 0.25 on every layer, M2 was 37% used and the first detailed-routing
+# pass left 4,890 end-of-line markers on M2, while M4 to M7 stayed below 20% used.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.35
+}
 
 # Read the kit
 proc read_kit_lefs {} {

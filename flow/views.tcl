@@ -3,9 +3,13 @@
 source [file dirname [info script]]/setup.tcl
 
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set views_dir $build_dir/views
 file mkdir $views_dir
 set corner_suffix [dict get {slow ss fast ff} $corner]
+if {$mode ni {func shift} || ($mode eq "shift" && $corner ne "slow")} {
+  utl::error FLW 602 "No view is written for mode $mode at the $corner corner."
+}
 
 # Read one corner only
 # With both corners loaded, the fast view took the slow corner's clock-to-output delays, which would hide hold
@@ -18,35 +22,50 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 
 # Extract the routed wires once
 set spef $views_dir/$top_name.spef
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
 }
 read_spef $spef
 
-# Read the constraints without the input driving cell
+# Read the mode's constraints without the input driving cell and the output load
 # write_timing_model adds the driving cell's delay to every arc from an input, which would count the top level's
 # own driver twice, so set_driving_cell is left out of the views.
+# With set_load in place it also counted the 10 fF twice in every output arc, about 20 ps at SS. The load is put back
+# for the hand-off constraints only.
 set ::clock_tree_built 1
-set view_sdc $views_dir/view_constraints.sdc
-set source [open $::env(SDC_FILE)]
-set text [read $source]
+set mode_sdc [file normalize [file dirname [info script]]/../constraints/$mode.sdc]
+set view_sdc $views_dir/view_constraints_$mode.sdc
+set source [open $mode_sdc]
+set lines [split [read $source] \n]
 close $source
-set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
-if {[llength $kept] != [llength [split $text \n]] - 1} {
-  utl::error FLW 601 "Expected one set_driving_cell line in $::env(SDC_FILE)."
+set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_load)\s}]
+set load_lines [lsearch -all -inline -regexp $lines {^\s*set_load\s}]
+if {[llength [lsearch -all -regexp $lines {^\s*set_driving_cell\s}]] != 1 || [llength $load_lines] != 1} {
+  utl::error FLW 601 "Expected one set_driving_cell line and one set_load line in $mode_sdc."
 }
 set sink [open $view_sdc w]
 puts $sink [join $kept \n]
 close $sink
 read_constraints $view_sdc
 
-# Write the Liberty view and the resolved constraints
-write_timing_model -library_name ${top_name}_$corner_suffix -cell_name $top_name $views_dir/${top_name}_$corner_suffix.lib
+# Write the Liberty view of the functional mode
+if {$mode eq "func"} {
+  set liberty $views_dir/${top_name}_$corner_suffix.lib
+  write_timing_model -library_name ${top_name}_$corner_suffix -cell_name $top_name $liberty
+  puts "views: wrote [file tail $liberty] in $views_dir"
+}
+
+# Restore the output load
+eval [lindex $load_lines 0]
+
+# Write the resolved constraints
+# The port budgets name the register whose clock arrival is nearest its tree's mean, which each session picks at its
+# own corner. The constraints are written from the slow session only.
 if {$corner eq "slow"} {
-  write_sdc $views_dir/$top_name.sdc
+  write_sdc -no_timestamp $views_dir/${top_name}_$mode.sdc
+  puts "views: wrote ${top_name}_$mode.sdc in $views_dir"
 }
 report_worst_slack -max
 report_worst_slack -min
-puts "views: wrote ${top_name}_$corner_suffix.lib in $views_dir"

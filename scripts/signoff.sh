@@ -46,11 +46,12 @@ step signoff signoff_pass ${SIGNOFF_ARGS:-}
 # Own checks on the same layout
 step loop-slack env DB="$build/final.odb" SPEF="$(spef SS)" CLOCK_TREE_BUILT=1 \
     openroad -no_splash -no_init -exit scripts/loop_slack.tcl
-step check-floorplan openroad_script BUILD="$build" PLACED_DB="$build/final.odb" scripts/check_floorplan.tcl
+step check-floorplan openroad_script BUILD="$build" PLACED_DB="$build/final.odb" \
+    CHAIN_FILE="$build/reports/scan_chains_cts.txt" scripts/check_floorplan.tcl
 step reserved-tracks openroad_script BUILD="$build" DB="$build/final.odb" scripts/check_reserved_tracks.tcl
 step clock-trees openroad_script BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" scripts/check_clock_trees.tcl
-step abstract scripts/check_abstract.py "$build/final.def" "$build/final.lef"
-step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains.txt"
+step abstract scripts/check_abstract.py "$build/final.def" "$build/views/loupe_awb.lef"
+step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains_cts.txt"
 step xsim scripts/xsim.sh "$build/final.v"
 
 finish
