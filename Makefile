@@ -186,7 +186,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration: model, bench with coverage and mutants, the bench at K = 3 and 4, the flow through placement
-# and its checks, and the early sign-off run on the placed database
+# and its checks, the early sign-off run on the placed database, and the own checks on small broken inputs
 .PHONY: ci bench
 ci:
 	scripts/ci.sh
@@ -212,6 +212,6 @@ $(BUILD)/route.png: $(BUILD)/final.gds flow/route_image.py
 .PHONY: check-selftest
 check-selftest:
 	tests/checks/selftest.sh
-	tests/checks/abstract_selftest.sh
 	tests/scan/selftest.sh
-	tests/xsim/selftest.sh
+	tests/checks/abstract_selftest.sh
+	tests/xsim/selftest.sh $(BUILD)/5_place.v

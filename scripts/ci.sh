@@ -22,21 +22,22 @@ step bench-k3 tests/run_bench_k.sh 3
 step bench-k4 tests/run_bench_k.sh 4
 
 # Flow through placement, then its checks
-step place make place BUILD="$build"
+# The placement picture is left to the full build.
+step place make "$build/5_place.odb" BUILD="$build"
 step check-floorplan make check-floorplan BUILD="$build"
 step loop-slack env DB="$build/5_place.odb" openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step signoff-early signoff_partial --early "$build/5_place.odb"
 
-# Clock trees and their balance
-step cts make cts BUILD="$build"
-step clock-trees env BUILD="$build" DB="$build/6_cts.odb" openroad -no_splash -exit -threads 4 scripts/check_clock_trees.tcl
-
-# Scan shift and four-state reset simulations of the placed netlist, and the own checks on broken inputs
+# Scan shift and four-state reset simulations of the placed netlist and of the RTL
 step scan-shift scripts/scan_shift.sh "$build/5_place.v" "$build/reports/scan_chains.txt"
 step xsim scripts/xsim.sh "$build/5_place.v"
 step xsim-rtl scripts/xsim.sh --rtl
-step check-selftest env BUILD="$build" tests/checks/selftest.sh
-step scan-selftest tests/scan/selftest.sh "$build/5_place.v" "$build/reports/scan_chains.txt"
+
+# Own checks on small broken inputs
+# The layout and scan checks are shown failing on a small generated design, the four-state run on the RTL and on
+# the placed netlist.
+step check-selftest tests/checks/selftest.sh
+step scan-selftest tests/scan/selftest.sh
 step xsim-selftest tests/xsim/selftest.sh "$build/5_place.v"
 
 finish

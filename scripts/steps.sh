@@ -25,6 +25,7 @@ step() {
 # Print the totals and return the verdict
 finish() {
     echo "$prefix: failed steps: ${failures[*]:-none}"
+    echo "$prefix: took $SECONDS s"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 }

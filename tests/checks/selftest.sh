@@ -3,10 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-export BUILD=${BUILD:-build/flow}
-work=${CHECK_WORK:-build/dbcheck}
-chain_file=${CHAIN_FILE:-$BUILD/reports/scan_chains.txt}
+work=$(realpath -m "${CHECK_WORK:-build/dbcheck}")
 mkdir -p "$work"
+export BUILD=$work
 openroad=(openroad -no_splash -exit -threads 4)
 passed=0
 failed=0
@@ -23,18 +22,6 @@ record() {
         failed=$((failed + 1))
         echo "selftest: MISS  $2"
     fi
-}
-
-# Print the first existing file of a list
-first_file() {
-    local file
-    for file in "$@"; do
-        if [ -f "$file" ]; then
-            echo "$file"
-            return 0
-        fi
-    done
-    return 1
 }
 
 # Run a script into a log and return its exit code
@@ -90,60 +77,62 @@ check_with_copy() {
     fi
 }
 
-# Reserved M7 tracks
-# A routed database is used when there is one. On a placed one there are no M7 signal wires, so only the added wire
-# is seen.
-source_db=$(first_file "$BUILD/final.odb" "$BUILD/9_eco.odb" "$BUILD/8_route.odb" "$BUILD/5_place.odb")
-if [ -z "$source_db" ]; then
-    record miss "reserved tracks: no database in $BUILD"
-else
-    note "reserved tracks on $source_db"
-    check_with_copy reserved_tracks reserved_tracks_bad "$source_db" "signal and clock wires" "special wires"
+# Build the small design
+# It has the ports, reset synchronizers, output clock gate and 24 stitched chains of the block, and its database holds
+# the reserved M7 obstructions, a strap and a wire on free M7 tracks. Its outline is sized for its pins, and it has no
+# SRAMs.
+note "building the small design in $work"
+python3 -B tests/checks/small_design.py "$work" | sed 's/^/    /'
+source_db=$work/small.odb
+chain_file=$work/small_chains.txt
+if ! run "$work/small_database.log" env SMALL_NETLIST="$work/small.v" SMALL_DB="$source_db" "${openroad[@]}" \
+    tests/checks/small_database.tcl; then
+    record miss "small design: no database, see $work/small_database.log"
+    echo "selftest: $passed passed, $failed failed"
+    exit 1
 fi
+grep '^small database:' "$work/small_database.log" | sed 's/^/    /'
+
+# Reserved M7 tracks
+# The bad copy has a signal wire and a supply strap on reserved tracks.
+note "reserved tracks on $source_db"
+check_with_copy reserved_tracks reserved_tracks_bad "$source_db" "signal and clock wires" "special wires"
 
 # Clock trees
 # Ten buffers on the axi_clk root delay that whole tree against clk.
-source_db=$(first_file "$BUILD/6_cts.odb")
-if [ -z "$source_db" ]; then
-    record miss "clock trees: no $BUILD/6_cts.odb"
-else
-    note "clock trees on $source_db"
-    check_with_copy clock_trees clock_tree_bad "$source_db" "tree balance"
-fi
+note "clock trees on $source_db"
+check_with_copy clock_trees clock_tree_bad "$source_db" "tree balance"
 
 # Floorplan and scan chains
-# Each broken copy of the placed database breaks one item: a loop in chain 0, a fork from chain 1, a chain that
-# ends on a synchronizer first stage, too many SLVT cells, reserved-track obstructions gone before routing, and a
-# signal wire on M8.
-source_db=$(first_file "$BUILD/5_place.odb")
-if [ -z "$source_db" ] || [ ! -f "$chain_file" ]; then
-    record miss "floorplan: no $BUILD/5_place.odb or $chain_file"
-else
-    note "floorplan and scan chains on $source_db with $chain_file"
-    run "$work/floorplan.log" env PLACED_DB="$source_db" CHAIN_FILE="$chain_file" "${openroad[@]}" \
-        scripts/check_floorplan.tcl
-    for item in "scan chains" "scan chain ends" "scan chain file" "SLVT share" "reserved M7 tracks" layers; do
-        expect_item "$work/floorplan.log" "$item" PASS
-    done
-    for case in "scan_chain_bad swap:scan chains" "scan_chain_bad reconnect:scan chains" \
-        "scan_chain_bad end:scan chain ends" "floorplan_bad slvt:SLVT share" \
-        "floorplan_bad obstructions:reserved M7 tracks" "floorplan_bad layer:layers"; do
-        item=${case#*:}
-        read -r script mode <<< "${case%%:*}"
-        bad_db="$work/floorplan_$mode.odb"
-        note "floorplan with $mode"
-        if run "$work/floorplan_${mode}_make.log" env SOURCE_DB="$source_db" CHAIN_FILE="$chain_file" MODE="$mode" \
-            BAD_DB="$bad_db" "${openroad[@]}" "tests/checks/$script.tcl"; then
-            grep '^bad:' "$work/floorplan_${mode}_make.log" | sed 's/^/    /'
-            run "$work/floorplan_$mode.log" env PLACED_DB="$bad_db" CHAIN_FILE="$chain_file" "${openroad[@]}" \
-                scripts/check_floorplan.tcl
-            expect_exit "$work/floorplan_$mode.log" $?
-            expect_item "$work/floorplan_$mode.log" "$item" FAIL
-        else
-            record miss "floorplan $mode: the broken copy was not written, see $work/floorplan_${mode}_make.log"
-        fi
-    done
-fi
+# Each broken copy breaks one item: a loop in chain 0, a fork from chain 1, a chain that ends on a synchronizer first
+# stage, too many SLVT cells, reserved-track obstructions gone before routing, and a signal wire on M8. The small
+# design has no SRAMs and a low utilization, so the check fails it on utilization, macros, channels and keep-outs, and
+# exits 1 on it too. Those items are judged on the placed block in CI.
+note "floorplan and scan chains on $source_db with $chain_file"
+run "$work/floorplan.log" env PLACED_DB="$source_db" START_DB="$source_db" CHAIN_FILE="$chain_file" \
+    "${openroad[@]}" scripts/check_floorplan.tcl
+for item in "scan flops" "scan chains" "scan chain lengths" "scan chain ends" "scan chain file" "SLVT share" \
+    "reserved M7 tracks" layers outline pins; do
+    expect_item "$work/floorplan.log" "$item" PASS
+done
+for case in "scan_chain_bad swap:scan chains" "scan_chain_bad reconnect:scan chains" \
+    "scan_chain_bad end:scan chain ends" "floorplan_bad slvt:SLVT share" \
+    "floorplan_bad obstructions:reserved M7 tracks" "floorplan_bad layer:layers"; do
+    item=${case#*:}
+    read -r script mode <<< "${case%%:*}"
+    bad_db="$work/floorplan_$mode.odb"
+    note "floorplan with $mode"
+    if run "$work/floorplan_${mode}_make.log" env SOURCE_DB="$source_db" CHAIN_FILE="$chain_file" MODE="$mode" \
+        BAD_DB="$bad_db" "${openroad[@]}" "tests/checks/$script.tcl"; then
+        grep '^bad:' "$work/floorplan_${mode}_make.log" | sed 's/^/    /'
+        run "$work/floorplan_$mode.log" env PLACED_DB="$bad_db" START_DB="$source_db" CHAIN_FILE="$chain_file" \
+            "${openroad[@]}" scripts/check_floorplan.tcl
+        expect_exit "$work/floorplan_$mode.log" $?
+        expect_item "$work/floorplan_$mode.log" "$item" FAIL
+    else
+        record miss "floorplan $mode: the broken copy was not written, see $work/floorplan_${mode}_make.log"
+    fi
+done
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,8 +3,6 @@
 
 set -u -o pipefail
 
-netlist=$(realpath -m "${1:-build/flow/final.v}")
-chains=$(realpath -m "${2:-build/flow/reports/scan_chains.txt}")
 cd "$(dirname "$0")/../.."
 work=$(realpath -m "${WORK_DIR:-build/scan_selftest}")
 mkdir -p "$work"
@@ -30,6 +28,13 @@ run_case() {
   } > "$work/$name.result"
 }
 
+# Build the small design
+# Its 24 chains of seven flops run through both clock trees, both reset synchronizers and the output register's
+# clock gate, as in the block.
+python3 -B tests/checks/small_design.py "$work" | sed 's/^/selftest: /'
+netlist=$work/small.v
+chains=$work/small_chains.txt
+
 # Check the good inputs first, so that a failure below means the fault was found
 echo "selftest: good inputs"
 run_case good pass "" "$netlist" "$chains"
@@ -39,7 +44,7 @@ cat "$work/good.result"
 python3 -B tests/scan/bad_inputs.py move-flop "$chains" "$work/moved_chains.txt" 0 1 | sed 's/^/selftest: /'
 
 # Reconnect one SI pin of chain 5 so that the flop before it is bypassed
-python3 -B tests/scan/bad_inputs.py bypass-flop "$netlist" "$chains" "$work/bypassed.v" 5 10 | sed 's/^/selftest: /'
+python3 -B tests/scan/bad_inputs.py bypass-flop "$netlist" "$chains" "$work/bypassed.v" 5 4 | sed 's/^/selftest: /'
 
 # Tie the test pin of the output register's clock gate low
 python3 -B tests/scan/bad_inputs.py untie-gate "$netlist" "$work/untied.v" u_out.u_out_icg.u_cell \

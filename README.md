@@ -86,11 +86,18 @@ of the RTL (`tests/run_bench_k.sh`); the flow through detailed placement with
 the scan chains stitched; the floorplan and chain checks
 (`scripts/check_floorplan.tcl`); the horizontal loop's setup slack
 (`scripts/loop_slack.tcl`); `signoff run --early` on the placed database; the
-clock-tree stage and the trees' balance (`scripts/check_clock_trees.tcl`); the
 scan shift simulation through all 24 chains and the four-state reset
 simulation of the placed netlist and of the RTL; and the self-tests that show
-each own check failing on a broken input. It ends with a line
-`N passed, N failed`.
+each own check failing on a broken input. The layout and scan checks are
+shown failing on a small design that `tests/checks/small_design.py` and
+`tests/checks/small_database.tcl` build in seconds. It has the block's ports,
+reset synchronizers, output clock gate and 24 chains, but no SRAMs, so the
+floorplan check's utilization, macro, channel and keep-out items are judged
+only on the real placement. The four-state run is shown failing on broken
+copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
+failed` and took 1,218 s at 4 threads on a clean checkout. The clock-tree
+stage and the trees' balance check run only in `make signoff`, on the routed
+and extracted layout.
 
 The whole build and sign-off is
 
