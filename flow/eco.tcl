@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/trees.tcl
 
 read_kit_corners
 read_db $build_dir/8_route.odb
@@ -12,43 +13,96 @@ read_constraints $::env(SDC_FILE)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Speed up the AXI root delay
-# The clock-tree stage delayed the AXI root until the trees' means lay within 10 ps with estimated wires. Routed,
-# the core tree came out faster and axi_clk arrived 56 ps after clk at SS, which broke hold on the clk to axi_clk
-# read data. The delay cells are swapped to their SLVT twins, which have the same pins, so no wire changes. On the
-# routed build of commit 861132e this took the AXI mean from 442 to 395 ps against 387 ps for clk.
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match axi_clk_delay_* [$inst getName]] && [regsub {_L$} $master _SL faster]} {
-    $inst swapMaster [[ord::get_db] findMaster $faster]
-    incr swapped
-  }
-}
-puts "eco: $swapped AXI root delay cells swapped to SLVT"
-
 # Extract the routed wires
-define_process_corner -ext_model_index 0 X
-# extract_parasitics drops the router's patches from the block, so the database is written before each extraction,
-# and nothing changes the design after the last one.
+# extract_parasitics rewrites the wires of the block it runs in and drops the router's patches. A reroute of such a
+# block found 602,612 markers in the first 30% of its first pass, against 658 without extraction. The database is
+# therefore written and extracted in a second OpenROAD session, and this one only reads the SPEF.
+set flow_dir [file normalize [file dirname [info script]]]
 proc extract_routed {} {
   write_db $::build_dir/9_eco.odb
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/9_eco.spef
+  file delete $::build_dir/9_eco.spef
+  set commands [string map [list DIR $::flow_dir BUILD $::build_dir RULES $::platform_dir/rcx_patterns.rules] {
+    source DIR/setup.tcl
+    if {[catch {
+      read_db BUILD/9_eco.odb
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file RULES
+      write_spef BUILD/9_eco.spef
+    } message]} {
+      puts "eco: extraction failed: $message"
+      exit 1
+    }
+  }]
+  exec openroad -no_splash -threads $::env(THREADS) -exit << $commands >@ stdout 2>@ stderr
   read_spef -corner slow $::build_dir/9_eco.spef
   read_spef -corner fast $::build_dir/9_eco.spef
 }
 extract_routed
 
+# Trim the AXI root delay on the extracted wires
+# The tree stage set the AXI tree to lead by its routed shift by estimate. Here both trees are measured on the
+# extracted database, and delay cells are swapped between LVT and SLVT until the means lie within 5 ps. The twins
+# have the same pins, so no wire changes and the extraction stays valid.
+source /opt/signoff/sdc.tcl
+trim_axi_root 0 5 0 {}
+write_db $build_dir/9_eco.odb
+
+# Time a step
+proc timed {label body} {
+  set start [clock milliseconds]
+  uplevel 1 $body
+  puts [format "eco: %s took %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Keep the guides of the untouched nets aside
+# The routed database still holds the global router's guides of every net, and detailed_route assigns tracks to and
+# routes every net that has guides, whatever wires it already has. The untouched nets therefore lose their guides
+# before the reroute, so that the router takes only the touched ones.
+proc set_guides_aside {touched} {
+  set ::guides_aside {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set ::guides_aside [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  puts "eco: guides of [dict size $::guides_aside] untouched nets set aside"
+}
+
+# Give a net its guides back
+proc restore_guides {net} {
+  if {![dict exists $::guides_aside [$net getName]]} {
+    return
+  }
+  foreach guide [dict get $::guides_aside [$net getName]] {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper on_term
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $on_term
+  }
+  dict unset ::guides_aside [$net getName]
+}
+
 # Route the nets whose wires were removed
 # An ECO route on a routed block can stop with DRT-1231, a pin without an access point, on a net that the repair
-# did not touch. The wires of the nets named in those messages are then removed too, and the router runs again.
+# did not touch. The wires of the nets named in those messages are then removed too, their guides come back, and the
+# router runs again.
 proc route_touched {} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $::build_dir/reports/9_eco_drc.rpt -droute_end_iter 10 -verbose 1
+      detailed_route -output_drc $::build_dir/reports/9_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 10 \
+        -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -80,6 +134,7 @@ proc route_touched {} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      restore_guides $net
     }
     puts "eco: router stopped on pins without access, routing [dict size $nets] of their nets again"
   }
@@ -121,27 +176,49 @@ proc net_pins {} {
 # Repair the misses in place
 # Nets whose pins changed, and every net of a cell that the repair added, resized or moved, lose their wires, and
 # the router then routes those nets again. A removed buffer leaves its merged net with changed pins.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set compare_script [file normalize $flow_dir/../scripts/compare_wires.py]
 set rounds 0
-set round_limit $::env(ECO_ROUNDS)
+set round_limit [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $round_limit} {
   incr rounds
   set states_before [instance_states]
   set pins_before [net_pins]
   remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning
+  write_def $build_dir/9_eco_round${rounds}_before.def
+
+  # Repair
+  timed "global route start" {global_route -start_incremental}
+  timed "design repair" {repair_design -slew_margin 5 -cap_margin 5}
+  timed "setup repair" {repair_timing -setup -setup_margin 5 -skip_gate_cloning}
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 3 -setup_margin 0
+  timed "hold repair" {repair_timing -hold -hold_margin 3 -setup_margin 0}
   set_dont_use $hold_cells
-  detailed_placement
+
+  # Legalize only the new and resized cells
+  # Every other placed cell is locked, so that legalizing does not shift neighbours and leave them to be routed again.
+  set statuses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states_before $name]
+        && [lindex [dict get $states_before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set statuses $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  timed "detailed placement" {detailed_placement}
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+
+  # Remove the wires of the touched nets
   set touched {}
   set states_after [instance_states]
+  set changed_cells 0
   dict for {name state} $states_after {
     if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
       continue
     }
+    incr changed_cells
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -160,16 +237,39 @@ while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $ro
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: round $rounds, [dict size $touched] nets to route again"
-  global_route -end_incremental -allow_congestion
+  puts "eco: round $rounds, $changed_cells cells added, resized or moved, [dict size $touched] nets to route again"
+  timed "global route end" {global_route -end_incremental -allow_congestion}
+  set_guides_aside $touched
 
   # Route the touched nets again
-  # On this design each late router iteration walks the whole die for about 30 minutes, so the ECO's routing
-  # stops after ten.
-  route_touched
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  # Each router iteration walks the whole die even for a few nets. With 119 nets at 6 threads the first took 34
+  # minutes, about as long as that of the full route, so the ECO's routing stops after ten.
+  timed "detailed route" {route_touched}
+  set markers [drt::detailed_route_num_drvs]
+  puts "eco: round $rounds, $markers router markers"
+
+  # Compare the wires of the untouched nets
+  # The router may shift a few wires of neighbouring nets to make room. More than 10 changed untouched nets means it
+  # routed beyond the touched nets.
+  write_def $build_dir/9_eco_round${rounds}_after.def
+  set failed [catch {
+    exec python3 -B $compare_script $build_dir/9_eco_round${rounds}_before.def \
+      $build_dir/9_eco_round${rounds}_after.def --limit 10 2>@1
+  } comparison]
+  puts $comparison
+  if {$markers != 0} {
+    utl::error FLW 120 "The ECO route of round $rounds left $markers markers, see $build_dir/reports/9_eco_drc.rpt."
+  }
+  if {$failed} {
+    utl::error FLW 121 "The ECO route of round $rounds changed the wires of untouched nets."
+  }
+
+  # Fill and extract
+  timed "filler placement" {
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  }
   global_connect
-  extract_routed
+  timed "extraction" {extract_routed}
   read_misses "after round $rounds"
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -38,6 +38,7 @@ step xsim-rtl scripts/xsim.sh --rtl
 # the placed netlist.
 step check-selftest tests/checks/selftest.sh
 step scan-selftest tests/scan/selftest.sh
+step compare-wires-selftest tests/checks/compare_wires_selftest.sh
 step xsim-selftest tests/xsim/selftest.sh "$build/5_place.v"
 
 finish
