@@ -136,8 +136,8 @@ AXI ports keep their functional budgets.
 Power
 -----
 
-The block's supply enters on M9. The M8 and M9 straps are 1.6 um wide, with
-one VDD and one VSS strap every 10 um on each layer, and the M9 straps are
+The block's supply enters on M9. The M8 and M9 straps are 1.8 um wide, with
+one VDD and one VSS strap every 5.6 um on each layer, and the M9 straps are
 the block's ``VDD`` and ``VSS`` pins. Route no signal over the block on M8
 or M9.
 
@@ -152,8 +152,8 @@ coordinates:
 ======  ===================================  =================
 Rail    x on the M9 strap (um)               y (um)
 ======  ===================================  =================
-VDD     16.360, 66.360, 116.360, 166.360     14.660, 64.660
-VSS     43.160, 93.160, 143.160              39.660, 89.660
+VDD     17.160, 61.960, 112.360, 162.760     14.660, 64.660
+VSS     42.360, 87.160, 137.560              39.660, 89.660
 ======  ===================================  =================
 
 The static drop limit of 3% per rail covers the block's own grid from these
@@ -205,15 +205,16 @@ Scan
 ----
 
 Full scan uses 24 chains of 288 to 289 flops, listed in order in
-``build/flow/reports/scan_chains.txt``. Hold ``scan_en`` high for the whole
-shift and drive both clocks from the tester at up to 100 MHz. The kit's scan
-flop has only an inverted output, so data shifted through a chain of odd
-length leaves it inverted. Each ``scan_out`` is low while ``scan_en`` is low.
-``scan_en`` is 0 in functional mode.
-
-In the build of commit 28f780d, hold in shift mode at SS misses by up to
-46.0 ps at 18 endpoints, on paths from the ``scan_in`` ports and the AXI
-registers, because the shift constraints are not used for hold repair.
+``build/flow/reports/scan_chains_cts.txt``. The chains are stitched by
+location after placement and again by clock leaf after the clock trees, and
+this second order is the one in the layout. Hold ``scan_en`` high for the
+whole shift and drive both clocks from the tester at up to 100 MHz. The
+kit's scan flop has only an inverted output, so data shifted through a chain
+of odd length leaves it inverted. Each ``scan_out`` is low while ``scan_en``
+is low. ``scan_en`` is 0 in functional mode. The AXI flops lead chain 0, and
+its one link from an ``axi_clk`` flop to a ``clk`` flop is timed like any
+other, so both clocks must come from the tester with their functional
+alignment.
 
 Timing with the Liberty views
 -----------------------------

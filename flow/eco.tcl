@@ -41,10 +41,64 @@ extract_routed
 
 # Trim the AXI root delay on the extracted wires
 # The tree stage set the AXI tree to lead by its routed shift by estimate. Here both trees are measured on the
-# extracted database, and delay cells are swapped between LVT and SLVT until the means lie within 5 ps. The twins
-# have the same pins, so no wire changes and the extraction stays valid.
+# extracted database, and delay cells are swapped between LVT and SLVT until the means lie within 2 ps, half of one
+# swap's step. The twins have the same pins, so no wire changes and the extraction stays valid.
 source /opt/signoff/sdc.tcl
-trim_axi_root 0 5 0 {}
+trim_axi_root 0 2 0 {}
+write_db $build_dir/9_eco.odb
+
+# Slow the data paths of the last hold misses
+# Cells cannot be added yet, so SLVT cells on the data path of each hold miss are swapped to their LVT twins, which
+# are slower and have the same pins. A swap is kept only while setup stays met.
+proc slow_hold_paths {} {
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 1} {$round <= 10} {incr round} {
+
+    # Collect the candidates first, since a swap invalidates the paths
+    set candidates {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+      set pins [[$end path] pins]
+      set endpoint [get_full_name [lindex $pins 0]]
+      foreach pin [lrange $pins 1 end] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          break
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG)} $master]} {
+          break
+        }
+        if {[$iterm isOutputSignal] && [string match *_SL $master]} {
+          dict set candidates [$inst getName] $endpoint
+        }
+      }
+    }
+
+    # Swap each one, and keep it while setup stays met
+    set changed 0
+    dict for {name endpoint} $candidates {
+      set inst [[ord::get_db_block] findInst $name]
+      set master [[$inst getMaster] getName]
+      $inst swapMaster [$db findMaster [regsub {_SL$} $master _L]]
+      if {[sta::worst_slack_cmd max] < 0} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        puts "eco: $name to LVT for hold at $endpoint"
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+unset_case_analysis [get_ports scan_en]
+puts "eco: [slow_hold_paths] SLVT cells swapped to LVT on hold paths"
+set_case_analysis 0 [get_ports scan_en]
 write_db $build_dir/9_eco.odb
 
 # Time a step
