@@ -113,6 +113,7 @@ for {set index 0} {$index < [llength $tracks]} {incr index} {
 }
 set half_width [expr {[$m7 getWidth] / 2}]
 set keep_clear [expr {$half_width + [$m7 getSpacing]}]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
 puts "abstract: [llength $tracks] $reserved_layer tracks, [llength $reserved] reserved, [microns $keep_clear] um kept clear\
   on each side of a reserved track"
 
@@ -193,7 +194,8 @@ puts "abstract: [llength $m7_shapes] block shapes on $reserved_layer"
 
 # Widen each M7 shape to the free tracks it touches
 # Every obstruction then has the footprint of one or more whole free tracks, and the shapes on one footprint merge
-# along the track. A shape too close to a reserved track stops the run, because no obstruction could cover it and
+# along the track. The router's patches are not among a wire's shapes and reach a few nanometres past its end, so
+# each shape is also extended by one track pitch along the track. A shape too close to a reserved track stops the run, because no obstruction could cover it and
 # keep the track open.
 set spans {}
 foreach shape $m7_shapes {
@@ -211,6 +213,9 @@ foreach shape $m7_shapes {
     set left [expr {min($left, $track - $half_width)}]
     set right [expr {max($right, $track + $half_width)}]
   }
+  set die [$block getDieArea]
+  set y1 [expr {max([$die yMin], $y1 - $track_pitch)}]
+  set y2 [expr {min([$die yMax], $y2 + $track_pitch)}]
   dict lappend spans [list $left $right] [list $y1 $y2]
 }
 set m7_rects {}
