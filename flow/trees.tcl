@@ -59,10 +59,20 @@ proc split_net_loads {net max_span max_sinks buffer_cell prefix} {
 }
 set ::split_buffer_count 0
 
+# Tell whether a cell is one of the tree builder's dummy loads, whose outputs are open
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Give spread register groups a buffer of their own
 # The tree builder gives a net with few sinks one buffer, however far apart the sinks lie, and a gated branch whose
 # registers are spread across the core then sees slow clock edges at its far end. Every clock net that drives only
-# register and clock gate pins is split.
+# register and clock gate pins, besides the tree builder's dummy loads, is split.
 proc split_spread_clock_nets {max_span max_sinks buffer_cell} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -70,13 +80,20 @@ proc split_spread_clock_nets {max_span max_sinks buffer_cell} {
       continue
     }
     set registers 0
+    set others 0
     foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
         incr registers
+      } elseif {![dummy_load $inst]} {
+        incr others
       }
     }
-    if {$registers > 1 && $registers == [llength [$net getITerms]] - 1} {
+    if {$registers > 1 && !$others} {
       lappend leaves $net
     }
   }
