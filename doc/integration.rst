@@ -9,8 +9,9 @@ each view. Ports, registers and their behaviour are in the interface
 document. The outline, pins and grid are derived in the specification,
 section Floorplan.
 
-Unless stated otherwise, figures in this guide come from the views written by
-the current scripts from the final database of the build of commit 28f780d.
+Unless stated otherwise, figures in this guide come from the closure build,
+with the flow of commit 31299df. The Liberty comparison figures come from the
+views of the earlier build of commit 28f780d, as stated there.
 
 Views
 -----
@@ -90,8 +91,8 @@ The two clock ports must be reached within 20 ps of each other, at every
 corner. The block's constraints add those 20 ps to the uncertainty of every
 path between the clocks and allow for nothing more. Inside the block the two
 trees are built to arrive within 30 ps of each other at their registers. In
-the build of commit 28f780d the ``axi_clk`` tree's mean arrival lies 8.7 ps
-from that of ``clk``. A top-level tree therefore only needs to match the two
+the closure build (flow of commit 31299df) the ``axi_clk`` tree's mean
+arrival lies 4.3 ps ahead of that of ``clk`` at SS. A top-level tree therefore only needs to match the two
 ports.
 
 Each reset is active low and is sampled by a two-flop synchronizer in its
@@ -159,8 +160,9 @@ VSS     42.360, 87.160, 137.560              39.660, 89.660
 The static drop limit of 3% per rail covers the block's own grid from these
 points down. The drop in the package, the bumps and any top-level grid adds
 to it, so the rail's budget must be shared out between the two levels. The
-sign-off of the build of commit 28f780d measured 3.56% on VDD and 3.01% on
-VSS, at the core's north edge, so the block does not yet meet its own share.
+sign-off of the closure build (flow of commit 31299df) measured 2.03% on
+VDD, at the core's north edge beside the SRAMs, and 1.71% on VSS, so about
+1% of each rail is left for the levels above.
 
 Routing over the block
 ----------------------
@@ -182,7 +184,7 @@ Layer        Abstract
 M1 to M3     one obstruction over the whole die
 M4, M5       the whole die, except a hole of one spacing around each pin
 M6           one obstruction over the whole die
-M7           the free tracks where the block has wires or straps (336
+M7           the free tracks where the block has wires or straps (356
              rectangles, each the footprint of one free track)
 M8           one obstruction over the whole die
 M9           the ``VDD`` and ``VSS`` straps as pins
@@ -191,15 +193,17 @@ M9           the ``VDD`` and ``VSS`` straps as pins
 The block's M7 supply straps are minimum-width wires on the free tracks,
 VDD on the first free track after a reserved track and VSS on the second.
 The cut layers carry no obstruction, because every metal layer that a via
-from a reserved track could reach is covered. The abstract is 62,453 bytes.
+from a reserved track could reach is covered. The abstract is 64,499 bytes.
 The abstract that the flow wrote before, with every block wire as an
 obstruction, was 69,167,901 bytes.
 
 ``scripts/check_abstract.py`` reads the routed DEF and the abstract. It fails
 if any M7 shape of the abstract comes within 0.048 um of a reserved track's
 centre, or if any block M7 shape in the DEF, wire, via or strap, lies outside
-the abstract's M7 obstructions. It passes on the abstract of the build of
-commit 28f780d, with all 2,144 block M7 shapes covered.
+the abstract's M7 obstructions. It passes on the abstract of the closure
+build, written by the scripts of commit a30c481, with all 3,840 block M7
+shapes covered. The router's patches reach a few nanometres past their
+wires, so each M7 obstruction extends one track pitch along its track.
 
 Scan
 ----

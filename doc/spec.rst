@@ -440,7 +440,10 @@ tree stage and 55.9 ps behind it once routed and extracted, a shift of
 ``axi_clk`` as source latency, so that they time the paths between the
 clocks as they will be once routed. After routing, the ECO stage measures
 both trees on the extracted database and swaps delay cells until the means
-lie within 5 ps of each other, which changes no wire.
+lie within 2 ps of each other, half of one swap's step, which changes no
+wire. In the closure build the AXI tree came out 14.3 ps ahead once routed,
+a shift of about 50 ps rather than 67, and the trim moved three cells back to
+LVT, leaving the trees 2.3 ps apart.
 
 The scan chains are then reordered by clock leaf (see below), the SDC is
 read again so that the port budgets count from each tree's mean arrival, and
@@ -553,12 +556,18 @@ Timing repair
 ~~~~~~~~~~~~~
 
 Setup is repaired at SS and hold at FF, with both corners loaded, after the
-clock trees and again on the global routes. Each hold repair keeps a margin
-of 10 ps. The repairs before routing see the trees through estimated wires,
-and on the build of commit 28f780d the worst hold fell from +4.1 ps at
-global routing to -14.3 ps once routed and extracted, mostly from the AXI
-tree's routed shift that the source latency above now models. The margin
-covers the remaining difference between estimate and extraction.
+clock trees and again on the global routes, first with the functional
+constraints and then, in a session of its own, with the shift constraints.
+Each hold repair keeps a margin of 10 ps. The repairs before routing see the
+trees through estimated wires. On the build of commit 28f780d the worst hold
+fell from +4.1 ps at global routing to -14.3 ps once routed and extracted,
+mostly from the AXI tree's routed shift that the source latency above now
+models. On the closure build, with the 10 ps margin, register paths lost up
+to 8 ps from global-route estimate to extraction besides the AXI trim, and
+the scan inputs' port paths in shift mode up to 26 ps. The margin therefore
+covers register paths but not the scan inputs, which missed by up to
+16.2 ps. Hold misses left on the extracted database are repaired in the ECO
+by swapping SLVT cells on their data paths to LVT while setup stays met.
 
 After the last timing repair on the global routes, the leaf nets of the reset
 distribution are cut into groups of at most 24 loads within 40 um, each with

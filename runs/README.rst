@@ -190,3 +190,58 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 53,508
      - 7,612 (cells only)
+   * - Drop trials on the routed database of 28f780d (``08_closure.rst``)
+     - d7a5b4f
+     - 2
+     - sign-off drop check, four grids
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 53,508
+     - --
+   * - Closure build, global route (``08_closure.rst``)
+     - 31299df (flow)
+     - 2
+     - global route and shift-mode hold
+     - +5.6
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - 11,163 (with macros)
+   * - Closure build, detailed route (``08_closure.rst``)
+     - 31299df (flow)
+     - 2
+     - detailed route, 2 h 50 min
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - 52,967
+     - --
+   * - Closure build, first sign-off run (``08_closure.rst``)
+     - 91153e6 (flow)
+     - 2
+     - sign-off, extracted
+     - +10.1
+     - 0
+     - -2.6 func, -16.2 shift
+     - --
+     - 0 routing, 0 DRC
+     - 52,967
+     - 7,557 (cells only)
+   * - Closure build, sign-off run after the hold Vt swaps (``08_closure.rst``)
+     - 31299df
+     - 2
+     - sign-off, extracted
+     - +10.1
+     - 0
+     - -0.4 func, -16.2 shift
+     - --
+     - 0 routing, 0 DRC
+     - 52,967
+     - 7,557 (cells only)
