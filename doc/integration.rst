@@ -299,6 +299,11 @@ wire's own delay into your load, so add 5 ps to the clock-to-output arcs of
 ``pix_in_ready``. All twelve shortest-path comparisons fail, because the
 view has no arc for the shortest path.
 
+On the views of the closure build (flow of commit 31299df) the check gives
+the same picture at both corners: 14 misses each, the twelve shortest-path
+comparisons and the longest arcs of ``pix_in_ready``, 3.8 to 4.5 ps early at
+SS and 4.8 to 5.1 ps at FF. Every input arc matches the block.
+
 ``tests/checks/liberty_selftest.sh`` shows that the check finds a bad view.
 It checks the built SS view, then a copy with the ``pix_out_r[0]`` arc 1%
 longer, the ``s_axi_wdata[0]`` hold time 2% longer, the setup arcs of

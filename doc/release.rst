@@ -24,8 +24,9 @@ Function                   bit-exact with the model, 850 Mpix/s, 31 cycles
 Setup                      met in every mode and corner, +10.1 ps at SS
 Static drop                VDD 2.03%, VSS 1.71% with the feed model of the
                            integration notes
-Routing, DRC, LVS          clean, DRC on 44 windows and on four further
-                           draws of the deck's windows
+Routing, LVS               clean
+DRC                        clean on the run's 44 windows, not on four
+                           further draws (below)
 Power                      37.0 mW on the sustained workload
 Hand-off views             GDS, abstract LEF, netlist, SPEF, SDC of both
                            modes, SS and FF Liberty
@@ -43,10 +44,12 @@ Hold                              shift mode -16.2 ps at SS on two scan
 Clock-pin slew at TT              113.6 ps on 56 of 6,932 pins, limit 60 ps
 Signal slew and capacitance       20 pins up to 393 ps at SS, limit 320 ps;
                                   one pin 0.65 fF over its limit
+DRC outside the sampled windows   V7.M7.EN.1 at the ends of M7 straps, 4 to
+                                  8 markers in each of four further draws
 ================================  ===========================================
 
-The clock-pin slew has a fix in commit 9411bb7 that has not been through a
-full build. The other items need an ECO that adds cells on the routed
+The clock-pin slew has a fix in commit 9411bb7 and the DRC item one in the
+power grid stage, neither of which has been through a full build. The other items need an ECO that adds cells on the routed
 database. The ECO stage now reroutes only the nets it touches, but a router
 pass still walks the whole die and finds violations on the read-back
 database that sign-off does not, so no such round has completed.

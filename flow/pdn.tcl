@@ -15,6 +15,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Place the M7 straps on free tracks
+# The straps run to the die's edges. Trimmed to the outermost M8 straps they ended flush with the via arrays there,
+# which leaves a V7 cut no enclosure at the strap's end.
 # A wider M7 strap would need 72 nm of spacing and block the reserved track beside it, so every strap is one 32 nm
 # track wide. VDD takes the first free track after a reserved track and VSS the second. The offset gives the centre
 # of the first strap from the core edge.
@@ -43,7 +45,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset \
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset -extend_to_boundary \
   -starts_with POWER
 # M8 and M9 carry the current across the block from the bumps, and at 0.4 ohm a square their straps set most of the
 # drop. The straps are 1.8 um wide, just under the 1.805 um above which a via from M7 needs two cuts, and 1.0 um

@@ -233,3 +233,33 @@ What stays open, and why
 Not checked in this run: the abstract in a top-level router, the ECO with new
 cells on the real design, and DRC outside the deck's sampled windows (see
 the seed runs below).
+
+DRC on further windows
+----------------------
+
+The sign-off deck runs on 44 of the die's 216 windows per run. On the final
+database of the closure build the ``drc`` check ran again with four further
+seeds (``signoff run signoff/loupe_awb.toml --only drc --seed N``). The five
+draws covered 125 distinct windows, counted by each window's lower-left
+corner as read from its clipped GDS:
+
+=========  ========  ===========================================================
+Seed       Windows   Result
+=========  ========  ===========================================================
+default    44        pass
+11         44        fail: 8 markers of V7.M7.EN.1
+12         44        fail: 6 markers of V7.M7.EN.1
+13         44        fail: 6 markers of V7.M7.EN.1
+14         44        fail: 4 markers of V7.M7.EN.1
+=========  ========  ===========================================================
+
+Every marker is a V7 cut at the end of an M7 strap at the core's south edge
+(y = 2.28 um, x = 92.11, 97.10, 102.10, 107.09, 127.06, 137.04, 157.01 um and
+others), where the strap needs 11 nm of M7 beyond the cut. The grid
+generator trimmed each M7 strap to the outermost M8 strap it joins, so the
+VSS straps began at y = 2.260 um, flush with the via array there, and the
+VDD straps ended at y = 113.260 um, flush with the top array. The power
+grid stage now runs the M7 straps to the die's edges. Run on this build's
+floorplan, the power grid stage then gave straps from 0 to 119.012 um with
+the same via arrays. This has not been through a full build, so the
+closure build's database keeps the markers.

@@ -31,9 +31,12 @@ exceptions, and three stay open:
 | Hold | shift SS -16.2 ps (2 endpoints), TT -8.2 ps, FF -6.5 ps (3); func FF -0.4 ps (1) | scan inputs of two chains, left at +10 ps by the global-route estimate; one AXI write-data path with no SLVT cell left to swap; the ECO cannot yet add cells |
 | Clock-pin slew at TT | 113.6 ps on 56 of 6,932 pins (limit 60) | the `u_smooth_v` slot0 and slot1 gated branches, whose nets the tree stage's split skipped because they also carry dummy loads; fixed in commit 9411bb7, not yet built |
 | Signal slew and capacitance | 20 pins up to 393 ps at SS (limit 320); 1 pin at 23.69 fF (limit 23.04) | five nets where one INVx1 drives five gates over 111 um, under the limit by global-route estimate; the ECO cannot yet add buffers |
+| DRC beyond the sampled windows | V7.M7.EN.1, 4 to 8 markers in each of four further draws of the deck's windows | M7 straps ended flush with the via arrays of the outermost M8 straps; the power grid stage now runs them to the die's edges, not yet built |
 
-Each stands in [signoff/pending](signoff/pending), so `make signoff`, which
-accepts only `SIGNOFF PASS`, fails. Setup is met in every mode and corner.
+The first three stand in [signoff/pending](signoff/pending), so `make
+signoff`, which accepts only `SIGNOFF PASS`, fails. The DRC item is not
+there, because the sign-off run's own draw of windows passes; four further
+draws found it (runs/08_closure.rst). Setup is met in every mode and corner.
 The own checks pass: loop slack, floorplan and chains, reserved tracks,
 clock trees, scan shift and the four-state run. The abstract check failed in
 that run on one router patch beyond its obstruction; the abstract of commit
@@ -69,7 +72,7 @@ routing at 8 threads, detailed routing at 10, ECO, final stages and views at
 | Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 31299df |
 | Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 3,840 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, 31299df; `scripts/check_abstract.py`, a30c481 |
 | Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 31299df |
-| Routing, DRC, LVS | clean | pass; the DRC deck ran on 44 of 216 windows, and on four more draws (see below) | sign-off `routing`, `drc`, `lvs`, 31299df |
+| Routing, DRC, LVS | clean | routing and LVS pass; DRC passes on the run's 44 of 216 windows and fails V7.M7.EN.1 in four further draws (125 distinct windows in all) | sign-off `routing`, `drc`, `lvs`, `drc --seed 11` to `14`, 31299df, open |
 | Static IR drop | at most 3% per rail | VDD 2.03%, VSS 1.71% | sign-off `ir`, 31299df |
 | Power, workload | reported | 37.0 mW (21.3 mW in the SRAMs, an estimate) | sign-off `power`, 31299df |
 
@@ -79,8 +82,7 @@ and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
 trims the AXI tree and repairs hold by Vt swaps, and the hand-off views
 (`make views`) with a real abstract; the project's own checks, each shown to
-fail on a broken input; CI in about 19 minutes. Open: the three sign-off
-items above, an ECO that adds cells (it now reroutes only the nets it
+fail on a broken input; CI in about 19 minutes. Open: the four items above, an ECO that adds cells (it now reroutes only the nets it
 touches, but each router pass walks the whole die and the router finds
 violations on the read-back database that sign-off does not), and release
 1.0.
