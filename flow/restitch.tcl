@@ -2,37 +2,6 @@
 
 source [file dirname [info script]]/stitch.tcl
 
-# Find the flops that a built clock tree reaches
-# The tree builder leaves dummy loads whose outputs are open, so a cell without an output net ends the walk.
-proc tree_flops {root} {
-  set flops {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set output [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-      } elseif {[string match $::scan_flop_pattern $master]} {
-        dict set flops [$inst getName] 1
-        continue
-      } else {
-        continue
-      }
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
-    }
-  }
-  return $flops
-}
-
 # Follow a scan input back through buffers to the flop or port that drives it
 proc scan_link_source {net} {
   for {set step 0} {$step < 50} {incr step} {
@@ -93,7 +62,7 @@ proc restitch_scan_chains {chain_count chain_file} {
     }
   }
   set total [llength $flops]
-  set axi_flops [tree_flops [[$block findBTerm axi_clk] getNet]]
+  set axi_flops [clock_flops [[$block findBTerm axi_clk] getNet]]
 
   # Trace the chains as stitched
   # Port buffers sit behind each scan input, and repair may have buffered a link, so every scan input is followed

@@ -19,6 +19,7 @@ proc hilbert_index {size x y} {
 }
 
 # Find the flops that a clock net reaches through clock gates and buffers
+# The tree builder leaves dummy loads whose outputs are open, so a cell without an output net ends the walk.
 proc clock_flops {root} {
   set flops {}
   set nets [list $root]
@@ -31,11 +32,17 @@ proc clock_flops {root} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        set output [[$inst findITerm GCLK] getNet]
       } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match $::scan_flop_pattern $master]} {
-        dict set flops [$inst getName] 1
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        if {[string match $::scan_flop_pattern $master]} {
+          dict set flops [$inst getName] 1
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
       }
     }
   }

@@ -82,10 +82,10 @@ and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
 trims the AXI tree and repairs hold by Vt swaps, and the hand-off views
 (`make views`) with a real abstract; the project's own checks, each shown to
-fail on a broken input; CI in about 19 minutes. Open: the four items above, an ECO that adds cells (it now reroutes only the nets it
-touches, but each router pass walks the whole die and the router finds
-violations on the read-back database that sign-off does not), and release
-1.0.
+fail on a broken input; CI in about 19 minutes. Open: the four items above,
+an ECO that adds cells (it now reroutes only the nets it touches, but each
+router pass walks the whole die and the router finds violations on the
+read-back database that sign-off does not), and release 1.0.
 
 ## Build and test
 
