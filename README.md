@@ -24,7 +24,8 @@ closure build ran from the power grid to GDS and through `make signoff`
 with the flow of commit 31299df ([runs/08_closure.rst](runs/08_closure.rst)).
 The sign-off command ends `SIGNOFF OPEN`: 25 checks pass, among them static
 drop, routing, DRC, LVS, equivalence, gate simulation, crossings, SDC and
-exceptions, and three stay open:
+exceptions, and three stay open. A fourth item, in DRC, was found outside
+the windows that the run's deck sampled:
 
 | Open item | Figure | Cause |
 | --- | --- | --- |
@@ -82,7 +83,7 @@ and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
 trims the AXI tree and repairs hold by Vt swaps, and the hand-off views
 (`make views`) with a real abstract; the project's own checks, each shown to
-fail on a broken input; CI in about 19 minutes. Open: the four items above,
+fail on a broken input; CI in about 17 minutes. Open: the four items above,
 an ECO that adds cells (it now reroutes only the nets it touches, but each
 router pass walks the whole die and the router finds violations on the
 read-back database that sign-off does not), and release 1.0.
@@ -108,7 +109,8 @@ reset synchronizers, output clock gate and 24 chains, but no SRAMs, so the
 floorplan check's utilization, macro, channel and keep-out items are judged
 only on the real placement. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed` and took 1,218 s at 4 threads on a clean checkout. The clock-tree
+failed` and took 1,017 s at 4 threads on a clean checkout of commit 2ad8732
+(`.ci/run` with an empty home folder). The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
 and extracted layout.
 
