@@ -131,6 +131,7 @@ restitch_scan_chains 24 $build_dir/reports/scan_chains_cts.txt
 # The port budgets now count from each tree's mean arrival at its registers.
 read_constraints $::env(SDC_FILE)
 set_clock_latency -source $axi_routed_shift [get_clocks axi_clk]
+set_port_hold_margin func
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

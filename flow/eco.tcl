@@ -96,7 +96,61 @@ proc slow_hold_paths {} {
   }
   return $swapped
 }
+# Strengthen the drivers of the last slew and capacitance misses
+# Cells cannot be added yet, so the LVT driver of each net with a slew or capacitance miss is swapped to its SLVT
+# twin, which drives harder and has the same pins. A swap is kept only while hold gets no worse than before it and
+# no worse than 0, and setup stays met. A swap that leaves its net over the limit is kept too, since the next round
+# or the next stage starts from the lower slew.
+proc strengthen_slew_drivers {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 1} {$round <= 3} {incr round} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set drivers {}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        continue
+      }
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach net_iterm [[$iterm getNet] getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          dict set drivers [[$net_iterm getInst] getName] $pin_name
+        }
+      }
+    }
+    set changed 0
+    dict for {name pin_name} $drivers {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set twin [$db findMaster [regsub {_L$} $master _SL]]
+      if {![string match *_L $master] || [regexp {^(SDF|DFF|ICG)} $master] || $twin eq "NULL"} {
+        continue
+      }
+      set hold_before [sta::worst_slack_cmd min]
+      set misses_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+      $inst swapMaster $twin
+      set hold_after [sta::worst_slack_cmd min]
+      set misses_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+      if {$hold_after < min($hold_before, 0) || [sta::worst_slack_cmd max] < 0} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        puts "eco: $name to SLVT for slew at $pin_name, $misses_before to $misses_after misses"
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
 unset_case_analysis [get_ports scan_en]
+puts "eco: [strengthen_slew_drivers] LVT drivers swapped to SLVT for slew and capacitance"
 puts "eco: [slow_hold_paths] SLVT cells swapped to LVT on hold paths"
 set_case_analysis 0 [get_ports scan_en]
 write_db $build_dir/9_eco.odb

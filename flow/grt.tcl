@@ -11,6 +11,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_clock_latency -source $axi_routed_shift [get_clocks axi_clk]
+set_port_hold_margin func
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -49,12 +50,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 # left one BUFx24 driving 57 pixel output gates over 51 um, at 484 ps of slew. Each reset leaf net is therefore cut
 # into groups of at most 24 loads within 40 um, and slew and capacitance are repaired on the final routes. Setup and
 # then hold are repaired once more for the new buffers.
+# In the closure build of commit 31299df, five nets on which one INVx1 drives gates over 111 um met the slew limit
+# by global-route estimate and reached 393 ps at SS once extracted (limit 320 ps), and one pin 23.69 fF (limit
+# 23.04). The last electrical repair therefore keeps the margins set in setup.tcl.
 global_route -start_incremental
 bound_reset_tree 40 24 BUFx4_ASAP7_75t_L
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

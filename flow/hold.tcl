@@ -16,6 +16,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_clock_latency -source $axi_routed_shift [get_clocks axi_clk]
+set_port_hold_margin shift
 unset_case_analysis [get_ports scan_en]
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -69,13 +69,27 @@ set reserved_width 0.024
 # Routed shift of the AXI tree
 # Routed, the trees do not keep their estimated balance. In the build of commit 28f780d the AXI tree's mean arrival
 # was 11.6 ps ahead of the core tree's by placement estimate after the tree stage and 55.9 ps behind it once routed
-# and extracted. The tree stage therefore makes the AXI tree lead by this shift, the repairs before routing add it
-# to axi_clk as source latency so that they see the routed balance, and the ECO stage trims the root delay on the
-# extracted database.
-set axi_routed_shift 67
+# and extracted, a shift of 67.5 ps. In the closure build of commit 31299df, with the clock nets split into groups,
+# the tree stage set the AXI tree 64.7 ps ahead and extraction found it 14.3 ps ahead, a shift of 50.4 ps. The tree
+# stage therefore makes the AXI tree lead by the later shift, the repairs before routing add it to axi_clk as source
+# latency so that they see the routed balance, and the ECO stage trims the root delay on the extracted database.
+set axi_routed_shift 50
 
 # Hold margin of the repairs before routing
+# In the closure build of commit 31299df, register paths lost up to 8 ps of hold from the global-route estimate to
+# sign-off's extraction, which this margin covers.
 set hold_margin 10
+# Margins of the last electrical repair on global routes, in percent of the limit
+# The extracted slew of the worst net in the closure build was 1.23 times the limit; its estimate was within it.
+set routed_slew_margin 20
+set routed_cap_margin 10
+
+# Extra hold margin on input ports
+# In the same build, paths from the scan inputs lost up to 26 ps of hold from the global-route estimate to sign-off's
+# extraction and missed by up to 16.2 ps. They run from a pin on the die's edge over long wires, whose delay the
+# estimate misses most. The hold repairs therefore lower the inputs' minimum delay by this much more, which gives
+# port paths a margin of 30 ps in all.
+set port_hold_extra 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Cells the flow adds
@@ -177,4 +191,18 @@ proc place_block_pins {} {
   set_io_pin_constraint -pin_names $south -region bottom:*
   place_pins -hor_layers $::pin_side_layer -ver_layers $::pin_south_layer -corner_avoidance 4 -min_distance 2 \
     -min_distance_in_tracks
+}
+
+# Add the extra hold margin to the input ports that the mode budgets
+# The constraints' own minimum input delays are 0, counted from each tree's register nearest its mean arrival, as
+# the variables clk_arrival and axi_arrival of the constraint file give. Only the repairs before routing call this.
+proc set_port_hold_margin {mode} {
+  set minimum [expr {-$::port_hold_extra}]
+  set core_inputs [get_ports -filter "direction == input" pix_*]
+  if {$mode eq "shift"} {
+    set core_inputs [concat $core_inputs [get_ports scan_in*]]
+  }
+  set_input_delay {*}$::clk_arrival -min $minimum $core_inputs
+  set_input_delay {*}$::axi_arrival -min $minimum [get_ports -filter "direction == input" s_axi_*]
+  puts "flow: input ports' minimum delay lowered to $minimum ps for hold repair in $mode mode"
 }
