@@ -435,15 +435,15 @@ The AXI root delay is set from routed figures, because the trees do not keep
 their estimated balance. In the build of commit 28f780d the AXI tree's mean
 arrival was 11.6 ps ahead of the core tree's by placement estimate after the
 tree stage and 55.9 ps behind it once routed and extracted, a shift of
-67 ps. The tree stage therefore sets the AXI tree to lead the core tree by
-67 ps by estimate. The repairs before routing add the same 67 ps to
-``axi_clk`` as source latency, so that they time the paths between the
-clocks as they will be once routed. After routing, the ECO stage measures
-both trees on the extracted database and swaps delay cells until the means
-lie within 2 ps of each other, half of one swap's step, which changes no
-wire. In the closure build the AXI tree came out 14.3 ps ahead once routed,
-a shift of about 50 ps rather than 67, and the trim moved three cells back to
-LVT, leaving the trees 2.3 ps apart.
+67.5 ps. In the closure build of commit 31299df, with the clock nets split
+into groups, the tree stage set the AXI tree 64.7 ps ahead and extraction
+found it 14.3 ps ahead, a shift of 50.4 ps. The tree stage therefore sets the
+AXI tree to lead the core tree by 50 ps by estimate, the later figure. The
+repairs before routing add the same 50 ps to ``axi_clk`` as source latency,
+so that they time the paths between the clocks as they will be once routed.
+After routing, the ECO stage measures both trees on the extracted database
+and swaps delay cells until the means lie within 2 ps of each other, half of
+one swap's step, which changes no wire.
 
 The scan chains are then reordered by clock leaf (see below), the SDC is
 read again so that the port budgets count from each tree's mean arrival, and
@@ -558,22 +558,32 @@ Timing repair
 Setup is repaired at SS and hold at FF, with both corners loaded, after the
 clock trees and again on the global routes, first with the functional
 constraints and then, in a session of its own, with the shift constraints.
-Each hold repair keeps a margin of 10 ps. The repairs before routing see the
-trees through estimated wires. On the build of commit 28f780d the worst hold
-fell from +4.1 ps at global routing to -14.3 ps once routed and extracted,
-mostly from the AXI tree's routed shift that the source latency above now
-models. On the closure build, with the 10 ps margin, register paths lost up
-to 8 ps from global-route estimate to extraction besides the AXI trim, and
-the scan inputs' port paths in shift mode up to 26 ps. The margin therefore
-covers register paths but not the scan inputs, which missed by up to
-16.2 ps. Hold misses left on the extracted database are repaired in the ECO
-by swapping SLVT cells on their data paths to LVT while setup stays met.
+Each hold repair keeps a margin of 10 ps, and paths from the input ports
+20 ps more. The repairs before routing see the trees through estimated
+wires. On the build of commit 28f780d the worst hold fell from +4.1 ps at
+global routing to -14.3 ps once routed and extracted, mostly from the AXI
+tree's routed shift that the source latency above now models. On the closure
+build of commit 31299df, with a 10 ps margin everywhere, register paths lost
+up to 8 ps from global-route estimate to extraction besides the AXI trim, and
+the scan inputs' port paths in shift mode up to 26 ps, which then missed by
+up to 16.2 ps. Port paths run from a pin on the die's edge over long wires,
+whose delay the estimate misses most. The repairs before routing therefore
+lower every budgeted input's minimum delay from 0 to -20 ps, which the
+sign-off constraints do not do, so that port paths keep 30 ps of margin and
+register paths 10 ps. Hold misses left on the extracted database are repaired
+in the ECO by swapping SLVT cells on their data paths to LVT while setup
+stays met.
 
 After the last timing repair on the global routes, the leaf nets of the reset
 distribution are cut into groups of at most 24 loads within 40 um, each with
 a BUFx4, and slew and capacitance are repaired on the final routes, followed
 by setup and hold. Without this the timing repairs had left one BUFx24
-driving 57 pixel output gates over 51 um at 484 ps of slew.
+driving 57 pixel output gates over 51 um at 484 ps of slew. That last
+electrical repair keeps a margin of 20% on slew and 10% on capacitance. In
+the closure build, five nets on which one SLVT INVx1 drives gates over
+111 um met the 320 ps limit by estimate and reached 393 ps once extracted,
+and one pin reached 23.69 fF against 23.04. In the ECO, the LVT driver of a
+net still over a limit is swapped to its SLVT twin where hold allows.
 
 Verification
 ------------
