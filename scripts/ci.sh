@@ -33,10 +33,11 @@ step scan-shift scripts/scan_shift.sh "$build/5_place.v" "$build/reports/scan_ch
 step xsim scripts/xsim.sh "$build/5_place.v"
 step xsim-rtl scripts/xsim.sh --rtl
 
-# Own checks on small broken inputs
-# The layout and scan checks are shown failing on a small generated design, the four-state run on the RTL and on
-# the placed netlist.
+# Own checks on broken inputs
+# The layout and scan checks are shown failing on a small generated design, the floorplan check's SRAM and outline
+# items on broken copies of the placed block, and the four-state run on the RTL and on the placed netlist.
 step check-selftest tests/checks/selftest.sh
+step floorplan-selftest tests/checks/floorplan_selftest.sh "$build"
 step scan-selftest tests/scan/selftest.sh
 step compare-wires-selftest tests/checks/compare_wires_selftest.sh
 step xsim-selftest tests/xsim/selftest.sh "$build/5_place.v"

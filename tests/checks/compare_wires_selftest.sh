@@ -5,18 +5,7 @@ cd "$(dirname "$0")/../.."
 
 work=$(realpath -m "${CHECK_WORK:-build/checks}/compare_wires")
 mkdir -p "$work"
-passed=0
-failed=0
-
-record() {
-    if [ "$1" = ok ]; then
-        passed=$((passed + 1))
-        echo "selftest: ok    $2"
-    else
-        failed=$((failed + 1))
-        echo "selftest: MISS  $2"
-    fi
-}
+source tests/checks/selftest_steps.sh
 
 # Run the comparison and expect an exit code and a line of its output
 expect() {
@@ -103,5 +92,4 @@ expect 1 "WIRES FAIL .*header gives 5 statements, read 4" "$work/after_truncated
 echo "selftest: load_b moved, so net_b counts as touched"
 expect 0 "WIRES PASS 3 nets routed again, 0 untouched nets changed" "$work/after_nudged.def" 0
 
-echo "selftest: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -6,53 +6,7 @@ cd "$(dirname "$0")/../.."
 work=$(realpath -m "${CHECK_WORK:-build/dbcheck}")
 mkdir -p "$work"
 export BUILD=$work
-openroad=(openroad -no_splash -exit -threads 4)
-passed=0
-failed=0
-
-note() {
-    echo "selftest: $*"
-}
-
-record() {
-    if [ "$1" = ok ]; then
-        passed=$((passed + 1))
-        echo "selftest: ok    $2"
-    else
-        failed=$((failed + 1))
-        echo "selftest: MISS  $2"
-    fi
-}
-
-# Run a script into a log and return its exit code
-run() {
-    local log=$1
-    shift
-    "$@" > "$log" 2>&1
-}
-
-# Expect an item of a check log to show a status
-expect_item() {
-    local log=$1 item=$2 status=$3 line
-    line=$(grep -E "^(PASS|FAIL)  $item  " "$log" | head -1)
-    if [ "${line%% *}" = "$status" ]; then
-        record ok "$item is $status in $log"
-    else
-        record miss "$item should be $status in $log, saw: ${line:-no such line}"
-    fi
-    awk -v item="$item" 'index($0, "PASS  " item "  ") == 1 || index($0, "FAIL  " item "  ") == 1 {shown = 1; print "    " $0; next}
-        shown && /^      / && shown++ <= 3 {print "    " $0; next} {shown = 0}' "$log"
-}
-
-# Expect a check to have exited 1
-expect_exit() {
-    local log=$1 code=$2
-    if [ "$code" -eq 1 ]; then
-        record ok "exit 1 for $log"
-    else
-        record miss "exit $code for $log, expected 1"
-    fi
-}
+source tests/checks/selftest_steps.sh
 
 # Run a check on a database and on a broken copy of it
 # The listed items must pass on the database first, because a broken copy proves nothing otherwise. The copy must
@@ -88,7 +42,7 @@ chain_file=$work/small_chains.txt
 if ! run "$work/small_database.log" env SMALL_NETLIST="$work/small.v" SMALL_DB="$source_db" "${openroad[@]}" \
     tests/checks/small_database.tcl; then
     record miss "small design: no database, see $work/small_database.log"
-    echo "selftest: $passed passed, $failed failed"
+    summary
     exit 1
 fi
 grep '^small database:' "$work/small_database.log" | sed 's/^/    /'
@@ -107,32 +61,17 @@ check_with_copy clock_trees clock_tree_bad "$source_db" "tree balance"
 # Each broken copy breaks one item: a loop in chain 0, a fork from chain 1, a chain that ends on a synchronizer first
 # stage, too many SLVT cells, reserved-track obstructions gone before routing, and a signal wire on M8. The small
 # design has no SRAMs and a low utilization, so the check fails it on utilization, macros, channels and keep-outs, and
-# exits 1 on it too. Those items are judged on the placed block in CI.
+# exits 1 on it too. Those items are shown failing on copies of the placed block by the placed floorplan self-test.
 note "floorplan and scan chains on $source_db with $chain_file"
-run "$work/floorplan.log" env PLACED_DB="$source_db" START_DB="$source_db" CHAIN_FILE="$chain_file" \
-    "${openroad[@]}" scripts/check_floorplan.tcl
-for item in "scan flops" "scan chains" "scan chain lengths" "scan chain ends" "scan chain file" "SLVT share" \
-    "reserved M7 tracks" layers outline pins; do
-    expect_item "$work/floorplan.log" "$item" PASS
-done
+placed_db=$source_db
+start_db=$source_db
+floorplan_passes "scan flops" "scan chains" "scan chain lengths" "scan chain ends" "scan chain file" "SLVT share" \
+    "reserved M7 tracks" layers outline pins
 for case in "scan_chain_bad swap:scan chains" "scan_chain_bad reconnect:scan chains" \
     "scan_chain_bad end:scan chain ends" "floorplan_bad slvt:SLVT share" \
     "floorplan_bad obstructions:reserved M7 tracks" "floorplan_bad layer:layers"; do
-    item=${case#*:}
     read -r script mode <<< "${case%%:*}"
-    bad_db="$work/floorplan_$mode.odb"
-    note "floorplan with $mode"
-    if run "$work/floorplan_${mode}_make.log" env SOURCE_DB="$source_db" CHAIN_FILE="$chain_file" MODE="$mode" \
-        BAD_DB="$bad_db" "${openroad[@]}" "tests/checks/$script.tcl"; then
-        grep '^bad:' "$work/floorplan_${mode}_make.log" | sed 's/^/    /'
-        run "$work/floorplan_$mode.log" env PLACED_DB="$bad_db" START_DB="$source_db" CHAIN_FILE="$chain_file" \
-            "${openroad[@]}" scripts/check_floorplan.tcl
-        expect_exit "$work/floorplan_$mode.log" $?
-        expect_item "$work/floorplan_$mode.log" "$item" FAIL
-    else
-        record miss "floorplan $mode: the broken copy was not written, see $work/floorplan_${mode}_make.log"
-    fi
+    floorplan_fails "$script" "$mode" "${case#*:}"
 done
 
-echo "selftest: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
