@@ -31,11 +31,9 @@ PDN_M9_PITCH ?= 5.6
 PLACE_DENSITY ?= 0.62
 
 # Repair rounds of the routed-design ECO
-# The ECO reroutes only the nets it touched, but each router iteration still walks the whole die (34 minutes for 119
-# nets at 6 threads), and the router finds violations on the read-back routed database that sign-off does not, which
-# it cannot clear on nets whose guides are set aside (runs/08_closure.rst). The stage therefore trims the AXI root
-# delay, which changes no wire, and extracts and reports by default.
-ECO_ROUNDS ?= 0
+# Each round repairs on the extracted wires, adds and resizes cells, routes only the changed nets while every other
+# net is held as it is, extracts again, and stops once nothing is left to repair.
+ECO_ROUNDS ?= 2
 
 export TOP BUILD THREADS FLOW_HOME SYNTH_PERIOD_PS PDN_M7_PITCH PDN_M8_PITCH PDN_M9_PITCH PLACE_DENSITY ECO_ROUNDS
 export SDC_FILE := $(SDC)
@@ -136,7 +134,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 	$(call run_stage,8_route,flow/route.tcl)
 
 # Timing ECO on the routed design
-$(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/trees.tcl scripts/compare_wires.py $(FLOW_COMMON) FORCE
+$(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/eco_route.tcl flow/trees.tcl scripts/compare_wires.py $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(SDC) $(ECO_ROUNDS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha

@@ -585,6 +585,34 @@ the closure build, five nets on which one SLVT INVx1 drives gates over
 and one pin reached 23.69 fF against 23.04. In the ECO, the LVT driver of a
 net still over a limit is swapped to its SLVT twin where hold allows.
 
+Routed-design ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO stage works on the extracted routed database. It first trims the AXI
+root delay and swaps Vt twins, which changes no wire. While setup, hold,
+slew or capacitance still miss, it then runs up to ``ECO_ROUNDS`` rounds
+(2 by default). A round repairs slew and capacitance, setup, and hold with a
+5 ps margin, legalizes only the new and resized cells with every other cell
+locked, and removes the wires of every net whose pins changed or whose cells
+were added, resized or moved.
+
+Only those nets are routed again, in a second OpenROAD session read from a
+DEF of the edited block. There every other net loses its guides and becomes
+special wiring with its segments, vias and patches, so that the global and
+detailed routers route the changed nets alone and keep clear of the rest.
+The new wires are copied back into the block, and the router's own checker
+runs in 15 um tiles along them, because it does not check its corner-spacing
+rule against special wiring. A net with a marker is routed again around a
+keep-out on the marker, three times at most. The round then compares every
+untouched net's wires with those before the round, and fails if one
+changed, places fill, and extracts again.
+
+Run from the routed database itself, OpenROAD's detailed router walks the
+whole die (34 minutes a pass for 119 nets at 6 threads), reports about 470
+violations between untouched nets that sign-off does not see, and moves
+their wires. Read from the routed database instead of a DEF, the scratch
+session crashed at the end of detailed routing.
+
 Verification
 ------------
 

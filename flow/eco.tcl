@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/trees.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 read_kit_corners
 read_db $build_dir/8_route.odb
@@ -162,92 +163,6 @@ proc timed {label body} {
   puts [format "eco: %s took %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
-# Keep the guides of the untouched nets aside
-# The routed database still holds the global router's guides of every net, and detailed_route assigns tracks to and
-# routes every net that has guides, whatever wires it already has. The untouched nets therefore lose their guides
-# before the reroute, so that the router takes only the touched ones.
-proc set_guides_aside {touched} {
-  set ::guides_aside {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    if {[llength $guides]} {
-      dict set ::guides_aside [$net getName] $guides
-      $net clearGuides
-    }
-  }
-  puts "eco: guides of [dict size $::guides_aside] untouched nets set aside"
-}
-
-# Give a net its guides back
-proc restore_guides {net} {
-  if {![dict exists $::guides_aside [$net getName]]} {
-    return
-  }
-  foreach guide [dict get $::guides_aside [$net getName]] {
-    lassign $guide layer via_layer x1 y1 x2 y2 congested jumper on_term
-    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $on_term
-  }
-  dict unset ::guides_aside [$net getName]
-}
-
-# Route the nets whose wires were removed
-# An ECO route on a routed block can stop with DRT-1231, a pin without an access point, on a net that the repair
-# did not touch. The wires of the nets named in those messages are then removed too, their guides come back, and the
-# router runs again.
-proc route_touched {} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::build_dir/reports/9_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 10 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt > 2 || ![string match *DRT-1231* "$log $message"]} {
-      error $message
-    }
-    set nets {}
-    foreach line [split "$log\n$message" \n] {
-      if {![string match *DRT-1231* $line]} {
-        continue
-      }
-      foreach token [regexp -all -inline {[^\s(),.]+(?:\.[^\s(),]+)*} $line] {
-        set iterm [$block findITerm $token]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-          dict set nets [[$iterm getNet] getName] [$iterm getNet]
-        }
-        set net [$block findNet $token]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $token $net
-        }
-      }
-    }
-    if {![dict size $nets]} {
-      error "DRT-1231 named no net or pin that the ECO can route again: $message"
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      restore_guides $net
-    }
-    puts "eco: router stopped on pins without access, routing [dict size $nets] of their nets again"
-  }
-}
-
 # Read the misses
 # scan_en stays free, so that shift paths are judged with the functional ones.
 unset_case_analysis [get_ports scan_en]
@@ -261,25 +176,6 @@ proc read_misses {label} {
 }
 read_misses before
 
-# Record each instance's cell and place and each net's pins
-proc instance_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 
 # Repair the misses in place
 # Nets whose pins changed, and every net of a cell that the repair added, resized or moved, lose their wires, and
@@ -299,74 +195,29 @@ while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $ro
   timed "design repair" {repair_design -slew_margin 5 -cap_margin 5}
   timed "setup repair" {repair_timing -setup -setup_margin 5 -skip_gate_cloning}
   unset_dont_use $hold_cells
-  timed "hold repair" {repair_timing -hold -hold_margin 3 -setup_margin 0}
+  timed "hold repair" {repair_timing -hold -hold_margin 5 -setup_margin 0}
   set_dont_use $hold_cells
 
-  # Legalize only the new and resized cells
-  # Every other placed cell is locked, so that legalizing does not shift neighbours and leave them to be routed again.
-  set statuses {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states_before $name]
-        && [lindex [dict get $states_before $name] 0] eq [[$inst getMaster] getName]} {
-      dict set statuses $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  timed "detailed placement" {detailed_placement}
-  dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-  }
-
-  # Remove the wires of the touched nets
-  set touched {}
-  set states_after [instance_states]
-  set changed_cells 0
-  dict for {name state} $states_after {
-    if {[dict exists $states_before $name] && [dict get $states_before $name] eq $state} {
-      continue
-    }
-    incr changed_cells
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      dict set touched $name [$block findNet $name]
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
+  # Legalize only the new and resized cells, and remove the touched nets' wires
+  timed "detailed placement" {legalize_changed_cells $states_before}
+  set touched [clear_touched_nets $states_before $pins_before]
   puts "eco: round $rounds, $changed_cells cells added, resized or moved, [dict size $touched] nets to route again"
   timed "global route end" {global_route -end_incremental -allow_congestion}
-  set_guides_aside $touched
 
   # Route the touched nets again
-  # Each router iteration walks the whole die even for a few nets. With 119 nets at 6 threads the first took 34
-  # minutes, about as long as that of the full route, so the ECO's routing stops after ten.
-  timed "detailed route" {route_touched}
-  set markers [drt::detailed_route_num_drvs]
+  timed "detailed route" {set markers [route_changed_nets [dict keys $touched]]}
   puts "eco: round $rounds, $markers router markers"
 
   # Compare the wires of the untouched nets
-  # The router may shift a few wires of neighbouring nets to make room. More than 10 changed untouched nets means it
-  # routed beyond the touched nets.
+  # Every other net is held as it was during the route, so no untouched net may change.
   write_def $build_dir/9_eco_round${rounds}_after.def
   set failed [catch {
     exec python3 -B $compare_script $build_dir/9_eco_round${rounds}_before.def \
-      $build_dir/9_eco_round${rounds}_after.def --limit 10 2>@1
+      $build_dir/9_eco_round${rounds}_after.def --limit 0 2>@1
   } comparison]
   puts $comparison
   if {$markers != 0} {
-    utl::error FLW 120 "The ECO route of round $rounds left $markers markers, see $build_dir/reports/9_eco_drc.rpt."
+    utl::error FLW 120 "The ECO route of round $rounds left $markers markers, see $build_dir/eco_route/drc.rpt."
   }
   if {$failed} {
     utl::error FLW 121 "The ECO route of round $rounds changed the wires of untouched nets."

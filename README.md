@@ -105,9 +105,11 @@ simulation of the placed netlist and of the RTL; and the self-tests that show
 each own check failing on a broken input. The layout and scan checks are
 shown failing on a small design that `tests/checks/small_design.py` and
 `tests/checks/small_database.tcl` build in seconds. It has the block's ports,
-reset synchronizers, output clock gate and 24 chains, but no SRAMs, so the
-floorplan check's utilization, macro, channel and keep-out items are judged
-only on the real placement. The four-state run is shown failing on broken
+reset synchronizers, output clock gate and 24 chains, but no SRAMs. The
+floorplan check's utilization, outline, pin, macro, channel and keep-out
+items are shown failing on eight broken copies of the placed block
+(`tests/checks/floorplan_selftest.sh`). Each copy breaks one rule, and the
+check must pass the unbroken block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
 failed` and took 1,017 s at 4 threads on a clean checkout of commit 2ad8732
 (`.ci/run` with an empty home folder). The clock-tree
