@@ -602,8 +602,15 @@ special wiring with its segments, vias and patches, so that the global and
 detailed routers route the changed nets alone and keep clear of the rest.
 The new wires are copied back into the block, and the router's own checker
 runs in 15 um tiles along them, because it does not check its corner-spacing
-rule against special wiring. A net with a marker is routed again around a
-keep-out on the marker, three times at most. The round then compares every
+rule against special wiring. On the routed block that checker already finds
+markers that the router left and sign-off does not report (354 in the 26
+tiles along the touched nets of the first round of the build of commit
+e991ded), so it also runs along the touched nets' old wires before they are
+removed, and a marker counts as new only where none of the same type, layer
+and box was there before. Each check reads a fresh copy of the database in
+a session of its own, because the checker keeps the design it first read. A
+net with a new marker is routed again around a keep-out on the marker, three
+times at most. The round then compares every
 untouched net's wires with those before the round, and fails if one
 changed, places fill, and extracts again.
 

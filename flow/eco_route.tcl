@@ -70,6 +70,7 @@ proc clear_touched_nets {states_before pins_before} {
       dict set touched $name [$block findNet $name]
     }
   }
+  record_markers_before [dict keys $touched]
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -395,12 +396,11 @@ proc splice_routed_wires {folder} {
   return $markers
 }
 
-# Check the changed nets' wires in the real database
-# The router does not check its corner spacing rule against special wiring, so a new wire can end too close to the
-# corner of a held one. Its own checker therefore runs on the real database in the tiles of 15 um that a changed wire
-# crosses, since one box over the die took 11.7 GB. A marker that names a changed net is new, because those
-# wires are.
-proc check_changed_wires {names folder} {
+# Find the checker's markers along the wires of some nets
+# The router's own checker runs on the real database in the tiles of 15 um that the nets' wires cross, since one box
+# over the die took 11.7 GB. Returns the markers that name one of the nets, or every marker in those tiles with
+# any_net set, each as type, nets, layer and box.
+proc wire_markers {names folder {any_net 0}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tile [expr {15 * [$block getDbUnitsPerMicron]}]
@@ -454,17 +454,81 @@ proc check_changed_wires {names folder} {
           [lindex $lines [expr {$k + 2}]] -> x1 y1 x2 y2 layer]} {
         utl::error FLW 135 "Cannot read the checker's marker: [lindex $lines [expr {$k + 2}]]"
       }
-      if {[llength [lmap net $nets {if {[dict exists $changed $net]} {set net} else continue}]]} {
+      if {$any_net || [llength [lmap net $nets {if {[dict exists $changed $net]} {set net} else continue}]]} {
         dict set violations [list $type $nets $layer $x1 $y1 $x2 $y2] 1
       }
     }
   }
-  set violations [dict keys $violations]
-  foreach violation $violations {
-    puts "eco route: [lindex $violation 0] on [lindex $violation 2] between [lindex $violation 1] at\
-      [lrange $violation 3 6]"
+  puts "eco route: [dict size $tiles] tiles checked, [dict size $violations] markers"
+  return [dict keys $violations]
+}
+
+# Run the checker in a session of its own
+# The checker keeps the design that it first read for its later calls in the same session. A second check there saw
+# the touched nets' old wires, which showed as shorts against the new ones. Each check therefore reads a fresh copy of
+# the database.
+proc fresh_wire_markers {names any_net} {
+  set folder $::build_dir/eco_route
+  file mkdir $folder
+  file delete $folder/markers.txt
+  write_db $folder/check.odb
+  set handle [open $folder/check_nets.txt w]
+  puts $handle [join $names \n]
+  close $handle
+  set commands [string map [list DIR $::eco_route_flow_dir FOLDER $folder ANY $any_net] {
+    source DIR/setup.tcl
+    source DIR/eco_route.tcl
+    if {[catch {
+      read_db FOLDER/check.odb
+      set handle [open FOLDER/check_nets.txt]
+      set names [split [string trim [read $handle]] \n]
+      close $handle
+      set markers [wire_markers $names FOLDER ANY]
+      set handle [open FOLDER/markers.part w]
+      puts $handle $markers
+      close $handle
+      file rename -force FOLDER/markers.part FOLDER/markers.txt
+    } message]} {
+      puts "eco route: check failed: $message"
+      exit 1
+    }
+  }]
+  exec openroad -no_splash -threads $::env(THREADS) -exit << $commands >@ stdout 2>@ stderr
+  set handle [open $folder/markers.txt]
+  set markers [string trim [read $handle]]
+  close $handle
+  return $markers
+}
+
+# Record the checker's markers along the touched nets before their wires go
+# On the routed database the checker already finds markers that the router left and sign-off does not report,
+# about one in each tile. Those that the new wires keep in place are not counted against them.
+proc record_markers_before {names} {
+  set ::eco_markers_before {}
+  foreach marker [fresh_wire_markers $names 1] {
+    lassign $marker type nets layer x1 y1 x2 y2
+    dict set ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2] $nets
   }
-  puts "eco route: [dict size $tiles] tiles checked, [llength $violations] markers on changed nets"
+  puts "eco route: [dict size $::eco_markers_before] markers along the touched nets before the repair"
+}
+
+# Check the changed nets' wires in the real database
+# The router does not check its corner spacing rule against special wiring, so a new wire can end too close to the
+# corner of a held one. A marker on a changed net is new unless the same marker, by type, layer and box, was there
+# before the repair.
+proc check_changed_wires {names folder} {
+  set violations {}
+  set kept 0
+  foreach marker [fresh_wire_markers $names 0] {
+    lassign $marker type nets layer x1 y1 x2 y2
+    if {[info exists ::eco_markers_before] && [dict exists $::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2]]} {
+      incr kept
+      continue
+    }
+    lappend violations $marker
+    puts "eco route: $type on $layer between $nets at $x1 $y1 $x2 $y2"
+  }
+  puts "eco route: [llength $violations] new markers on changed nets, $kept markers that were there before"
   return $violations
 }
 

@@ -130,10 +130,13 @@ def read_nets(tokens):
             pins.append(" ".join(statement[index + 1:close]))
             index = close + 1
         routing = []
+        use = "SIGNAL"
         while index < len(statement):
             if statement[index] != "+":
                 raise DefError("net %s: cannot read %r" % (name, statement[index]))
             keyword = statement[index + 1]
+            if keyword == "USE":
+                use = statement[index + 2]
             following = index + 2
             while following < len(statement) and statement[following] != "+":
                 following += 1
@@ -143,7 +146,7 @@ def read_nets(tokens):
                 except (DefError, ValueError, IndexError) as error:
                     raise DefError("net %s: cannot read its routing, %s" % (name, error))
             index = following
-        nets[name] = {"pins": sorted(pins), "routing": sorted(routing)}
+        nets[name] = {"pins": sorted(pins), "routing": sorted(routing), "use": use}
     return nets
 
 
@@ -199,10 +202,16 @@ def main():
     moved = []
     lost = []
     open_nets = []
+    # Leave out the supplies
+    # Their entries among the nets list the cells' supply pins without wires, since the grid is special wiring that
+    # the router does not draw.
+    supplies = sorted(name for name, net in list(nets_before.items()) + list(nets_after.items())
+                      if net["use"] in ("POWER", "GROUND"))
+    print("wires: %d supply nets left out" % len(set(supplies)))
     for name in sorted(set(nets_before) | set(nets_after)):
         before = nets_before.get(name)
         after = nets_after.get(name)
-        if after is None:
+        if after is None or name in supplies:
             continue
         if not after["routing"] and len(after["pins"]) > 1 and (name in touched or (before and before["routing"])):
             open_nets.append(name)

@@ -23,7 +23,8 @@ expect() {
 
 # Write the design before the ECO
 # A buffer drives two flops. The ECO puts a hold buffer in front of load_a, so net_a and the new net hold_net_0 are
-# touched, while net_b and net_c are not.
+# touched, while net_b and net_c are not. The supply VDD lists the cells' supply pins without wires, as OpenROAD
+# writes it beside the special wiring, and gains the buffer's pin.
 cat > "$work/before.def" <<'EOF'
 VERSION 5.8 ;
 DESIGN small ;
@@ -34,7 +35,8 @@ COMPONENTS 3 ;
     - load_a DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 1080 ) N ;
     - load_b DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 2160 ) FS ;
 END COMPONENTS
-NETS 3 ;
+NETS 4 ;
+    - VDD ( driver VDD ) ( load_a VDD ) ( load_b VDD ) + USE POWER ;
     - net_a ( driver Y ) ( load_a D ) ( load_b D ) + USE SIGNAL
       + ROUTED M2 ( 1100 1200 ) ( 5100 * )
       NEW M3 ( 5100 1200 ) ( * 2300 )
@@ -56,7 +58,8 @@ EOF
 # Insert the hold buffer and route its nets
 # The PINS and the untouched nets stay as they were.
 sed -e 's/^COMPONENTS 3 ;/COMPONENTS 4 ;\n    - hold_0 HB1xp67_ASAP7_75t_L + PLACED ( 3000 1080 ) N ;/' \
-    -e 's/^NETS 3 ;/NETS 4 ;/' \
+    -e 's/^NETS 4 ;/NETS 5 ;/' \
+    -e 's/( load_b VDD ) + USE POWER/( load_b VDD ) ( hold_0 VDD ) + USE POWER/' \
     -e 's/( driver Y ) ( load_a D ) ( load_b D )/( driver Y ) ( hold_0 A ) ( load_b D )/' \
     -e 's/+ ROUTED M2 ( 1100 1200 ) ( 5100 \* )/+ ROUTED M2 ( 1100 1200 ) ( 3100 * )\n      NEW M2 ( 3100 1200 ) ( 5100 1250 )/' \
     -e 's/^END NETS/    - hold_net_0 ( hold_0 Y ) ( load_a D ) + USE SIGNAL\n      + ROUTED M2 ( 3200 1250 ) ( 5000 * ) ;\nEND NETS/' \
@@ -67,7 +70,7 @@ sed '/- net_c/,/;$/ s/( 5300 1300 ) ( \* 2400 )/( 5300 1300 ) ( * 2500 )/' "$wor
 sed '/- net_b/,/;$/ {/ROUTED\|NEW/d}; s/^\(    - net_b .*USE SIGNAL\)$/\1 ;/' "$work/after_good.def" > "$work/after_lost.def"
 sed 's/      + ROUTED M2 ( 3200 1250 ) ( 5000 \* ) ;/      ;/' "$work/after_good.def" > "$work/after_open.def"
 sed 's/NEW M4 ( 5300 1300 ) VIA45/NEW M4 ( 5300 1300 ) VIA45 ( 5300/' "$work/after_good.def" > "$work/after_unreadable.def"
-sed 's/^NETS 4 ;/NETS 5 ;/' "$work/after_good.def" > "$work/after_truncated.def"
+sed 's/^NETS 5 ;/NETS 6 ;/' "$work/after_good.def" > "$work/after_truncated.def"
 sed -e 's/- load_b DFFHQNx1_ASAP7_75t_L + PLACED ( 5000 2160 ) FS/- load_b DFFHQNx1_ASAP7_75t_L + PLACED ( 5054 2160 ) FS/' \
     -e '/- net_b/,/;$/ s/( 5400 1200 ) ( \* 2300 0 )/( 5400 1200 ) ( * 2350 0 )/' "$work/after_good.def" > "$work/after_nudged.def"
 for name in moved lost open unreadable truncated nudged; do
@@ -88,7 +91,7 @@ expect 1 "WIRES FAIL 1 nets have pins and no wires" "$work/after_open.def" 5
 echo "selftest: unreadable routing"
 expect 1 "WIRES FAIL .*cannot read" "$work/after_unreadable.def" 5
 echo "selftest: net count does not match the header"
-expect 1 "WIRES FAIL .*header gives 5 statements, read 4" "$work/after_truncated.def" 5
+expect 1 "WIRES FAIL .*header gives 6 statements, read 5" "$work/after_truncated.def" 5
 echo "selftest: load_b moved, so net_b counts as touched"
 expect 0 "WIRES PASS 3 nets routed again, 0 untouched nets changed" "$work/after_nudged.def" 0
 
