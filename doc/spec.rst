@@ -588,13 +588,22 @@ net still over a limit is swapped to its SLVT twin where hold allows.
 Routed-design ECO
 ~~~~~~~~~~~~~~~~~
 
-The ECO stage works on the extracted routed database. It first trims the AXI
-root delay and swaps Vt twins, which changes no wire. While setup, hold,
-slew or capacitance still miss, it then runs up to ``ECO_ROUNDS`` rounds
-(2 by default). A round repairs slew and capacitance, setup, and hold with a
-5 ps margin, legalizes only the new and resized cells with every other cell
-locked, and removes the wires of every net whose pins changed or whose cells
-were added, resized or moved.
+The ECO stage works on the extracted routed database. It reads the
+functional constraints once the extracted wires are in, so that the port
+budgets count from the same register as at sign-off, and gives the scan
+inputs the hold check of shift mode, which the functional constraints leave
+out. It first trims the AXI root delay and swaps Vt twins, which changes no
+wire. While setup, hold, slew or capacitance still miss, or a clock net's
+registers see more than 57 ps of slew at SS, it then runs up to
+``ECO_ROUNDS`` rounds (2 by default). Sign-off bounds clock-pin slew at TT
+to 60 ps. The ECO times SS and FF only; on the worst clock net of the build
+of commit e991ded the registers saw 71.2 ps at SS and 67.7 ps at TT, since
+the wire sets the edge there, so 57 ps at SS stands for about 54 ps at TT.
+A round first splits such clock nets into groups of at most 8 registers
+within 12 um, each with a BUFx4, then repairs slew and capacitance, setup,
+and hold with a 5 ps margin, legalizes only the new and resized cells with
+every other cell locked, and removes the wires of every net whose pins
+changed or whose cells were added, resized or moved.
 
 Only those nets are routed again, in a second OpenROAD session read from a
 DEF of the edited block. There every other net loses its guides and becomes

@@ -10,7 +10,6 @@ read_db $build_dir/8_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -39,6 +38,25 @@ proc extract_routed {} {
   read_spef -corner fast $::build_dir/9_eco.spef
 }
 extract_routed
+
+# Read the constraints on the extracted wires
+# The port budgets count from the register nearest each tree's mean arrival, which the constraints pick as they are
+# read, so they are read once the extracted wires are in, as sign-off reads them. The scan inputs keep their
+# shift-mode hold check, which the functional constraints leave out: in the build of commit e991ded three of them
+# missed hold at sign-off by up to 26 ps after the shift-mode repairs before routing.
+set eco_sdc $build_dir/9_eco_constraints.sdc
+set source [open $::env(SDC_FILE)]
+set lines [split [read $source] \n]
+close $source
+set scan_false_path {^\s*set_false_path -hold -from \[get_ports scan_in\*\]\s*$}
+if {[llength [lsearch -all -regexp $lines $scan_false_path]] != 1} {
+  utl::error FLW 122 "Expected one hold false path from scan_in in $::env(SDC_FILE)."
+}
+set sink [open $eco_sdc w]
+puts $sink [join [lsearch -all -inline -not -regexp $lines $scan_false_path] \n]
+puts $sink "set_input_delay {*}\$clk_arrival -min 0 \[get_ports scan_in*\]"
+close $sink
+read_constraints $eco_sdc
 
 # Trim the AXI root delay on the extracted wires
 # The tree stage set the AXI tree to lead by its routed shift by estimate. Here both trees are measured on the
@@ -163,6 +181,32 @@ proc timed {label body} {
   puts [format "eco: %s took %.1f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
+# Find the clock nets with slow edges at their registers
+# Sign-off bounds clock-pin slew at TT to 60 ps. The ECO times SS and FF only, and at SS the worst clock pin of the build
+# of commit e991ded read 71.2 ps against 67.7 ps at TT, since the wire sets the edge there. A clock net whose sinks
+# see more than 57 ps at SS, 54 ps at TT by that ratio, is split so that each group has its own buffer.
+set clock_slew_limit 57.0
+proc slow_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::clock_slew_limit} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
 # Read the misses
 # scan_en stays free, so that shift paths are judged with the functional ones.
 unset_case_analysis [get_ports scan_en]
@@ -171,8 +215,10 @@ proc read_misses {label} {
   set ::hold_worst [sta::worst_slack_cmd min]
   # sta::max_fanout_violation_count crashes this OpenSTA build, so fanout goes to the report only.
   set ::electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations" \
-    $label [sta::time_sta_ui $::setup_worst] [sta::time_sta_ui $::hold_worst] $::electrical]
+  set ::slow_clocks [slow_clock_nets]
+  puts [format "eco: %s, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance violations, %d clock nets\
+    over %.0f ps at their registers" $label [sta::time_sta_ui $::setup_worst] [sta::time_sta_ui $::hold_worst] \
+    $::electrical [llength $::slow_clocks] $::clock_slew_limit]
 }
 read_misses before
 
@@ -183,7 +229,7 @@ read_misses before
 set compare_script [file normalize $flow_dir/../scripts/compare_wires.py]
 set rounds 0
 set round_limit [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $round_limit} {
+while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0 || [llength $slow_clocks]) && $rounds < $round_limit} {
   incr rounds
   set states_before [instance_states]
   set pins_before [net_pins]
@@ -192,6 +238,11 @@ while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $ro
 
   # Repair
   timed "global route start" {global_route -start_incremental}
+  foreach name $slow_clocks {
+    if {![split_net_loads [$block findNet $name] 12 8 BUFx4_ASAP7_75t_L eco_clock]} {
+      utl::error FLW 123 "Clock net $name has slow edges and cannot be split."
+    }
+  }
   timed "design repair" {repair_design -slew_margin 5 -cap_margin 5}
   timed "setup repair" {repair_timing -setup -setup_margin 5 -skip_gate_cloning}
   unset_dont_use $hold_cells
@@ -209,13 +260,21 @@ while {($setup_worst < 0 || $hold_worst < 0 || $electrical > 0) && $rounds < $ro
   puts "eco: round $rounds, $markers router markers"
 
   # Compare the wires of the untouched nets
-  # Every other net is held as it was during the route, so no untouched net may change.
+  # Every other net is held as it was during the route, so no untouched net may change, except those that the router
+  # had to free after a marker against them. Those must be exactly the ones that changed.
   write_def $build_dir/9_eco_round${rounds}_after.def
+  set freed [llength $::eco_freed_nets]
   set failed [catch {
     exec python3 -B $compare_script $build_dir/9_eco_round${rounds}_before.def \
-      $build_dir/9_eco_round${rounds}_after.def --limit 0 2>@1
+      $build_dir/9_eco_round${rounds}_after.def --limit $freed --list 1000 2>@1
   } comparison]
   puts $comparison
+  puts "eco: round $rounds, $freed held nets freed by the router's markers: $::eco_freed_nets"
+  foreach {- name} [regexp -all -line -inline {^    (\S+), \d+ pieces before} $comparison] {
+    if {$name ni $::eco_freed_nets} {
+      utl::error FLW 124 "The ECO route of round $rounds changed the wires of untouched net $name."
+    }
+  }
   if {$markers != 0} {
     utl::error FLW 120 "The ECO route of round $rounds left $markers markers, see $build_dir/eco_route/drc.rpt."
   }

@@ -563,12 +563,44 @@ proc prepare_reroute {names violations keepouts_name} {
   return [dict keys $reroute]
 }
 
+# Free the nets of the router's last markers
+# A held net can block a changed one for good, such as a held wire across the only access to a new cell's pin. Every
+# net that the router's markers name loses its wires, so that the next route takes the held ones too. The held nets
+# freed so are listed in eco_freed_nets, the only untouched nets whose wires may change. Returns the freed nets.
+proc free_marked_nets {report} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  if {![dict size $nets]} {
+    utl::error FLW 137 "The router's markers in $report name no net."
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      utl::error FLW 138 "The router's marker names $name, which is no signal net of the block."
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$name ni $::eco_touched_names && $name ni $::eco_freed_nets} {
+      lappend ::eco_freed_nets $name
+    }
+  }
+  return [dict keys $nets]
+}
+
 # Route the changed nets and keep every other wire
 # The detailed router on the routed database walks the whole die, reports violations between unchanged nets that
 # sign-off does not see, and moves their wires. The changed nets are therefore routed in a second OpenROAD session
 # that holds every other net as special wiring, and their new wires are copied back and checked. Nets with markers
 # are routed again around keep-outs, three times at most. Returns the router's markers.
 proc route_changed_nets {names} {
+  set ::eco_touched_names $names
   set folder $::build_dir/eco_route
   set route $names
   set keepouts {}
@@ -580,12 +612,17 @@ proc route_changed_nets {names} {
       exit 1
     }
   }]
+  set ::eco_freed_nets {}
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     write_route_scratch $route $folder $keepouts
     exec openroad -no_splash -threads $::env(THREADS) -exit << $commands >@ stdout 2>@ stderr
     set markers [splice_routed_wires $folder]
     if {$markers > 0} {
-      return $markers
+      set route [free_marked_nets $folder/drc.rpt]
+      set names [lsort -unique [concat $names $route]]
+      puts "eco route: attempt $attempt left $markers router markers, routing [llength $route] nets again with\
+        [llength $::eco_freed_nets] held nets freed"
+      continue
     }
     set violations [check_changed_wires $names $folder]
     if {![llength $violations]} {
@@ -594,5 +631,5 @@ proc route_changed_nets {names} {
     set route [prepare_reroute $names $violations keepouts]
     puts "eco route: attempt $attempt left [llength $violations] markers, routing [llength $route] nets again"
   }
-  utl::error FLW 136 "The changed nets keep [llength $violations] markers after three routes."
+  utl::error FLW 136 "The changed nets keep markers after three routes."
 }
