@@ -245,3 +245,36 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 52,967
      - 7,557 (cells only)
+   * - Rebuild, global route (``09_rebuild.rst``)
+     - 412da7c (flow)
+     - 2
+     - global route, both hold sessions
+     - +8.5
+     - 0
+     - +10.0
+     - 0
+     - --
+     - --
+     - 11,202 (with macros)
+   * - Rebuild, detailed route (``09_rebuild.rst``)
+     - 412da7c (flow)
+     - 2
+     - detailed route, 1 h 45 min at 12 threads
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - --
+     - --
+   * - Rebuild, sign-off run after one adding ECO round (``09_rebuild.rst``)
+     - c7031e8
+     - 2
+     - sign-off, extracted
+     - +6.5
+     - 0
+     - +0 func, -26.3 shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,338
+     - 7,599 (cells only)
