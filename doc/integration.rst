@@ -9,9 +9,10 @@ each view. Ports, registers and their behaviour are in the interface
 document. The outline, pins and grid are derived in the specification,
 section Floorplan.
 
-Unless stated otherwise, figures in this guide come from the closure build,
-with the flow of commit 31299df. The Liberty comparison figures come from the
-views of the earlier build of commit 28f780d, as stated there.
+Unless stated otherwise, figures in this guide come from the rebuild of the
+sign-off run of commit 181eb0a, with the flow of commits 412da7c and e548d59.
+The Liberty comparison figures come from the views of earlier builds, as
+stated there.
 
 Views
 -----
@@ -91,8 +92,8 @@ The two clock ports must be reached within 20 ps of each other, at every
 corner. The block's constraints add those 20 ps to the uncertainty of every
 path between the clocks and allow for nothing more. Inside the block the two
 trees are built to arrive within 30 ps of each other at their registers. In
-the closure build (flow of commit 31299df) the ``axi_clk`` tree's mean
-arrival lies 4.3 ps ahead of that of ``clk`` at SS. A top-level tree therefore only needs to match the two
+the rebuild the ``axi_clk`` tree's mean arrival lies 11.1 ps ahead of that
+of ``clk`` at SS. A top-level tree therefore only needs to match the two
 ports.
 
 Each reset is active low and is sampled by a two-flop synchronizer in its
@@ -160,9 +161,9 @@ VSS     42.360, 87.160, 137.560              39.660, 89.660
 The static drop limit of 3% per rail covers the block's own grid from these
 points down. The drop in the package, the bumps and any top-level grid adds
 to it, so the rail's budget must be shared out between the two levels. The
-sign-off of the closure build (flow of commit 31299df) measured 2.03% on
-VDD, at the core's north edge beside the SRAMs, and 1.71% on VSS, so about
-1% of each rail is left for the levels above.
+sign-off of the rebuild measured 2.04% on VDD, at the core's north edge
+beside the SRAMs, and 1.71% on VSS, so about 1% of each rail is left for the
+levels above.
 
 Routing over the block
 ----------------------
@@ -193,7 +194,7 @@ M9           the ``VDD`` and ``VSS`` straps as pins
 The block's M7 supply straps are minimum-width wires on the free tracks,
 VDD on the first free track after a reserved track and VSS on the second.
 The cut layers carry no obstruction, because every metal layer that a via
-from a reserved track could reach is covered. The abstract is 64,499 bytes.
+from a reserved track could reach is covered. The abstract is 75,085 bytes.
 The abstract that the flow wrote before, with every block wire as an
 obstruction, was 69,167,901 bytes.
 

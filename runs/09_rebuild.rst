@@ -179,3 +179,79 @@ The round added 27 hold buffers, 5 electrical repair buffers and 9 clock
 group buffers, and resized 3 cells. The router's one marker was a short on
 M2 between the split clock net and the held net ``net2073``. The scratch
 route, checks and reroutes took 815 s at 8 threads.
+
+Sign-off
+--------
+
+``make signoff`` on the database of commit e548d59 then failed only on the
+pending rows, which had nothing left under them::
+
+    pending/* fail: nothing fails under the pending row loupe_awb:electrical: remove the row
+    pending/* fail: nothing fails under the pending row loupe_awb:slack: remove the row
+    pending/* fail: nothing fails under the pending row loupe_awb:clocks: remove the row
+
+With the rows removed (commit 181eb0a), ``make signoff`` reran no stage and
+ended::
+
+    SIGNOFF PASS loupe_awb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed: loop slack +283 ps, floorplan and chains (SLVT
+16.1% of 53,357 cells), reserved tracks, clock trees (``axi_clk`` mean
+11.1 ps ahead of ``clk``), the abstract (75,085 bytes) and its self-test,
+scan shift through the reordered chains, and the four-state run.
+
+=================================  ====================  ====================
+Figure                             closure build         this build
+=================================  ====================  ====================
+Setup, SS                          +10.1 ps              +6.5 ps
+Hold, func FF                      -0.4 ps, 1 endpoint   +5.4 ps
+Hold, shift SS                     -16.2 ps, 2           +7.7 ps
+Clock-pin slew, TT                 113.6 ps, 56 pins     40.3 ps
+Signal slew, SS                    393 ps, 20 pins       276 ps (limit 320)
+Capacitance                        1 pin, 23.69 fF       16.64 fF worst
+Static drop VDD, VSS               2.03%, 1.71%          2.04%, 1.71%
+Placed cells                       52,967                53,357
+Hold cells (HB1 to HB4, final)     1,350                 1,520
+Power, workload                    37.0 mW               37.2 mW
+=================================  ====================  ====================
+
+The five worst setup paths at SS:
+
+=======  ========================================================  ===========================================
+Slack    Path                                                      Limited by
+=======  ========================================================  ===========================================
++6.5     ``u_weight.s2_dist_sum_q[10]`` to ``s3_e_q[28]``            23 cells of the weight unit's stage 3, a
+                                                                   MAJx2 carry chain into an OR3x1 and OAI21x1
++9.7     ``u_weight.s2_dist_sum_q[10]`` to ``s3_e_q[29]``            the same cone
++11.7    ``u_weight.s9_luma_q[3]`` to ``u_smooth_h.s1_ah_q[3]``      24 cells from the weight unit's last stage
+                                                                   into the horizontal smoother's first
++15.2    ``u_weight.s2_dist_cin_q[0]`` to ``s3_e_q[2]``              22 cells of the stage-3 cone
++18.6    ``u_weight.s9_luma_q[3]`` to ``u_smooth_h.s1_ah_q[4]``      the same cone as the third
+=======  ========================================================  ===========================================
+
+Each is a register-to-register path inside the RTL's pipeline stages; none
+runs through the ECO's new cells. The output budget paths of the closure
+build (+11.5 ps) now have +62 ps.
+
+DRC on further windows
+----------------------
+
+The sign-off deck runs on 44 of the die's 216 windows per run. On the
+release database the ``drc`` check ran with four further seeds
+(``signoff run signoff/loupe_awb.toml --only drc --seed N -j 3``). Each
+window was placed on the die's 18 x 12 grid by the centre of its smallest
+layer extent in the clipped GDS; the five draws covered 124 distinct
+windows:
+
+=========  ========  ==================================
+Seed       Windows   Result
+=========  ========  ==================================
+default    44        pass (``make signoff``, 181eb0a)
+11         44        pass, 693 s
+12         44        pass, 692 s
+13         44        pass, 686 s
+14         44        pass, 693 s
+=========  ========  ==================================
+
+In the closure build the same four seeds each failed V7.M7.EN.1 at the ends
+of M7 straps; with the straps now run to the die's edges none does.

@@ -278,3 +278,14 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 53,338
      - 7,599 (cells only)
+   * - Rebuild, sign-off and release runs (``09_rebuild.rst``)
+     - 181eb0a
+     - 2
+     - sign-off, extracted; ``SIGNOFF PASS``, release run ``SIGNOFF PASS``
+     - +6.5
+     - 0
+     - +5.4 func, +7.7 shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,357
+     - 7,601 (cells only)

@@ -19,74 +19,78 @@ is in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been declared. The
-closure build ran from the power grid to GDS and through `make signoff`
-with the flow of commit 31299df ([runs/08_closure.rst](runs/08_closure.rst)).
-The sign-off command ends `SIGNOFF OPEN`: 25 checks pass, among them static
-drop, routing, DRC, LVS, equivalence, gate simulation, crossings, SDC and
-exceptions, and three stay open. A fourth item, in DRC, was found outside
-the windows that the run's deck sampled:
+The design is signed off. The rebuild ran from the power grid to GDS with
+the flow of commits 412da7c (through detailed routing) and e548d59 (ECO,
+final stages and views), and `make signoff` on commit 181eb0a ends
+`SIGNOFF PASS` with every check passing and every own check passing
+([runs/09_rebuild.rst](runs/09_rebuild.rst)). Release 1.0 is
+declared on commit 181eb0a: `make signoff` ran end to end on a clean
+working tree of that commit and `signoff run signoff/loupe_awb.toml
+--release` then ended `SIGNOFF PASS loupe_awb: 29 passed`. Both reused the
+stages' databases from the build folder, since no input of any stage
+differs from the commits that built them; no stage was rebuilt from an
+empty folder for the release ([doc/release.rst](doc/release.rst)).
 
-| Open item | Figure | Cause |
-| --- | --- | --- |
-| Hold | shift SS -16.2 ps (2 endpoints), TT -8.2 ps, FF -6.5 ps (3); func FF -0.4 ps (1) | scan inputs of two chains, left at +10 ps by the global-route estimate; one AXI write-data path with no SLVT cell left to swap; the ECO cannot yet add cells |
-| Clock-pin slew at TT | 113.6 ps on 56 of 6,932 pins (limit 60) | the `u_smooth_v` slot0 and slot1 gated branches, whose nets the tree stage's split skipped because they also carry dummy loads; fixed in commit 9411bb7, not yet built |
-| Signal slew and capacitance | 20 pins up to 393 ps at SS (limit 320); 1 pin at 23.69 fF (limit 23.04) | five nets where one INVx1 drives five gates over 111 um, under the limit by global-route estimate; the ECO cannot yet add buffers |
-| DRC beyond the sampled windows | V7.M7.EN.1, 4 to 8 markers in each of four further draws of the deck's windows | M7 straps ended flush with the via arrays of the outermost M8 straps; the power grid stage now runs them to the die's edges, not yet built |
+The hold, clock-pin slew and signal slew items that the closure build left
+open closed as follows. Input ports now keep 20 ps more hold margin in the
+repairs before routing, and the last electrical repair on the global routes
+keeps 20% of slew and 10% of capacitance in hand. The ECO stage now adds
+cells: it reads the constraints on the extracted wires as sign-off does,
+splits clock nets with slow edges, and routes only the nets it changed while
+every other net is held as it was. Its one round on this build added 41
+cells, routed 82 nets, and changed the wires of one untouched net, which the
+router had to free. The specification gives the flow in its sections Timing
+repair and Routed-design ECO.
 
-The first three stand in [signoff/pending](signoff/pending), so `make
-signoff`, which accepts only `SIGNOFF PASS`, fails. The DRC item is not
-there, because the sign-off run's own draw of windows passes; four further
-draws found it (runs/08_closure.rst). Setup is met in every mode and corner.
-The own checks pass: loop slack, floorplan and chains, reserved tracks,
-clock trees, scan shift and the four-state run. The abstract check failed in
-that run on one router patch beyond its obstruction; the abstract of commit
-a30c481 passes on the same database.
-
-RTL freeze: the RTL is frozen with the content of commit cf6b642, and the
-outline with it: a die of 178.518 x 119.012 um (21,246 um2) with a core of
-174.150 x 112.320 um (specification, section Floorplan).
-
-Figures come from the closure build: placement, clock tree and global
-routing at 8 threads, detailed routing at 10, ECO, final stages and views at
-8, with the flow of commit 31299df, and from its sign-off run. Commit
-9411bb7 changes the clock tree stage after that build.
+Figures come from the sign-off run of commit 181eb0a on that build:
+placement, clock tree and global routing at 8 threads, detailed routing at
+12, ECO, final stages and views at 8.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 31299df |
-| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 31299df |
+| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 181eb0a |
+| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 181eb0a |
 | Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 31299df, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 31299df |
-| Placed cells | about 50,000 | 52,967 after routing (48,868 synthesized) | sign-off `size`, 31299df |
-| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, 31299df |
-| Setup at 850 MHz, SS, 5% OCV | no negative slack | +10.1 ps, extracted, every mode met | sign-off `slack`, 31299df |
-| Hold at SS, TT and FF | no negative slack | func FF -0.4 ps (1 endpoint); shift SS -16.2 ps (2), TT -8.2 ps, FF -6.5 ps (3) | sign-off `slack`, 31299df, open |
-| Slew, capacitance, fanout | within limits | 20 pins over 320 ps at SS (worst 393 ps); 1 pin over its capacitance limit | sign-off `electrical`, 31299df, open |
-| Clock-pin slew at TT | at most 60 ps | 113.6 ps on 56 of 6,932 pins | sign-off `clocks`, 31299df, open |
-| Horizontal loop slack | reported, no exception | +279 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 31299df |
-| Clock trees within 30 ps | means within 30 ps | axi_clk mean 4.3 ps ahead of clk at SS; clk skew 136.7 ps, axi_clk 11.1 ps | `scripts/check_clock_trees.tcl`, 31299df |
-| SLVT share | at most 32% | 16.2% of 52,967 cells | `scripts/check_floorplan.tcl`, 31299df |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 181eb0a, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 181eb0a |
+| Placed cells | about 50,000 | 53,357 after routing (48,868 synthesized) | `scripts/check_floorplan.tcl`, sign-off `size`, 181eb0a |
+| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, 181eb0a |
+| Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.5 ps, extracted, every mode met | sign-off `slack`, 181eb0a |
+| Hold at SS, TT and FF | no negative slack | +5.4 ps (func FF), shift +7.7 ps at SS, +7.3 ps at TT | sign-off `slack`, 181eb0a |
+| Slew, capacitance, fanout | within limits | worst slew 276 ps at SS (limit 320), worst capacitance 16.64 fF (limit 23.04) | sign-off `electrical`, 181eb0a |
+| Clock-pin slew at TT | at most 60 ps | 40.3 ps | sign-off `clocks`, 181eb0a |
+| Horizontal loop slack | reported, no exception | +283 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 181eb0a |
+| Clock trees within 30 ps | means within 30 ps | axi_clk mean 11.1 ps ahead of clk at SS; clk skew 134.3 ps, axi_clk 10.7 ps | `scripts/check_clock_trees.tcl`, 181eb0a |
+| SLVT share | at most 32% | 16.1% of 53,357 cells | `scripts/check_floorplan.tcl`, 181eb0a |
 | Starting utilization | 53% | 53.01% | `scripts/check_floorplan.tcl` |
 | Outline | 3:2 rectangle | 178.518 x 119.012 um | `scripts/check_floorplan.tcl` |
-| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 31299df |
-| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 3,840 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, 31299df; `scripts/check_abstract.py`, a30c481 |
-| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 31299df |
-| Routing, DRC, LVS | clean | routing and LVS pass; DRC passes on the run's 44 of 216 windows and fails V7.M7.EN.1 in four further draws (125 distinct windows in all) | sign-off `routing`, `drc`, `lvs`, `drc --seed 11` to `14`, 31299df, open |
-| Static IR drop | at most 3% per rail | VDD 2.03%, VSS 1.71% | sign-off `ir`, 31299df |
-| Power, workload | reported | 37.0 mW (21.3 mW in the SRAMs, an estimate) | sign-off `power`, 31299df |
+| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 181eb0a |
+| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,166 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 181eb0a |
+| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 181eb0a |
+| Routing, DRC, LVS | clean | routing, DRC on the run's 44 of 216 windows, and LVS pass; four further draws of the deck's windows (seeds 11 to 14, 124 distinct windows in all) pass too | sign-off `routing`, `drc`, `lvs`, `drc --seed 11` to `14`, 181eb0a |
+| Static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.71% | sign-off `ir`, 181eb0a |
+| Power, workload | reported | 37.2 mW (the SRAMs' share an estimate) | sign-off `power`, 181eb0a |
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the complete RTL, frozen; the testbench with coverage
 and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
-trims the AXI tree and repairs hold by Vt swaps, and the hand-off views
-(`make views`) with a real abstract; the project's own checks, each shown to
-fail on a broken input; CI in about 17 minutes. Open: the four items above,
-an ECO that adds cells (it now reroutes only the nets it touches, but each
-router pass walks the whole die and the router finds violations on the
-read-back database that sign-off does not), and release 1.0.
+adds cells and reroutes only what it changed, and the hand-off views (`make
+views`) with a real abstract; the project's own checks, each shown to fail
+on a broken input; CI in about 20 minutes; sign-off; release 1.0.
+
+Open: no sign-off item. Known limits, none of which the sign-off command
+judges: the Liberty views have no minimum-delay output arcs and
+`pix_in_ready`'s arcs are 4 to 5 ps early, so `make check-views` fails on
+those comparisons by design (integration notes); the SRAM models are
+typical-only, so their timing at SS and FF and their power are estimates;
+the floorplan check's macro item does not check an SRAM's x position or
+grid, its channel item accepts any gap up to 20 um, and its keep-out item
+does not check where the soft blockages lie.
+
+RTL freeze: the RTL is frozen with the content of commit cf6b642, and the
+outline with it: a die of 178.518 x 119.012 um (21,246 um2) with a core of
+174.150 x 112.320 um (specification, section Floorplan).
 
 ## Build and test
 
@@ -111,8 +115,7 @@ items are shown failing on eight broken copies of the placed block
 (`tests/checks/floorplan_selftest.sh`). Each copy breaks one rule, and the
 check must pass the unbroken block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed` and took 1,017 s at 4 threads on a clean checkout of commit 2ad8732
-(`.ci/run` with an empty home folder). The clock-tree
+failed` and took 1,233 s at 4 threads on a clean checkout of commit e548d59, while a sign-off run shared the machine (`.ci/run` with an empty home folder). The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
 and extracted layout.
 
@@ -144,12 +147,14 @@ Flow stages, each with a database in `build/flow/`:
 | `make views` | `flow/views.tcl`, `flow/abstract.tcl` | `views/`: GDS, abstract LEF, netlist, SPEF, SDC of both modes, `loupe_awb_ss.lib`, `loupe_awb_ff.lib`; `make check-views` compares the Liberty views with the block's own timing |
 
 A run repeats exactly only at the same thread count, and the figures above
-come from the thread counts given under Status. Detailed routing took 2 h 50 min
-at 10 threads on this machine, and a whole build from an empty folder about
-four hours. A stage reruns only when the content of its inputs changes. Keep
-`build/` as a link to a folder outside the checkout. `ECO_ROUNDS` sets the
-ECO's repair rounds that add cells and reroute; it is 0 until a round can
-finish on this design (`runs/08_closure.rst`).
+come from the thread counts given under Status. Detailed routing took 1 h 45 min
+at 12 threads on this machine, and a whole build from an empty folder about
+three and a half hours. A stage reruns only when the content of its inputs
+changes. Keep `build/` as a link to a folder outside the checkout.
+`ECO_ROUNDS` (2 by default) sets the most repair rounds of the ECO that add
+cells and reroute; a round runs only while something is left to repair, and
+one round took about 25 minutes at 8 threads on this design
+(`runs/09_rebuild.rst`).
 
 ## Tools
 
