@@ -596,8 +596,9 @@ out. It first trims the AXI root delay and swaps Vt twins, which changes no
 wire. While setup, hold, slew or capacitance still miss, or a clock net's
 registers see more than 57 ps of slew at SS, it then runs up to
 ``ECO_ROUNDS`` rounds (2 by default). Sign-off bounds clock-pin slew at TT
-to 60 ps. The ECO times SS and FF only; on the worst clock net of the build
-of commit e991ded the registers saw 71.2 ps at SS and 67.7 ps at TT, since
+to 60 ps. The ECO times SS and FF only; on the worst clock net of the
+rebuild (``runs/09_rebuild.rst``) the registers saw 71.2 ps at SS and
+67.7 ps at TT, since
 the wire sets the edge there, so 57 ps at SS stands for about 54 ps at TT.
 A round first splits such clock nets into groups of at most 8 registers
 within 12 um, each with a BUFx4, then repairs slew and capacitance, setup,
@@ -613,8 +614,7 @@ The new wires are copied back into the block, and the router's own checker
 runs in 15 um tiles along them, because it does not check its corner-spacing
 rule against special wiring. On the routed block that checker already finds
 markers that the router left and sign-off does not report (354 in the 26
-tiles along the touched nets of the first round of the build of commit
-e991ded), so it also runs along the touched nets' old wires before they are
+tiles along the touched nets of the rebuild's first ECO round), so it also runs along the touched nets' old wires before they are
 removed, and a marker counts as new only where none of the same type, layer
 and box was there before. Each check reads a fresh copy of the database in
 a session of its own, because the checker keeps the design it first read. A
