@@ -115,7 +115,7 @@ items are shown failing on eight broken copies of the placed block
 (`tests/checks/floorplan_selftest.sh`). Each copy breaks one rule, and the
 check must pass the unbroken block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed` and took 1,233 s at 4 threads on a clean checkout of commit e548d59, while a sign-off run shared the machine (`.ci/run` with an empty home folder). The clock-tree
+failed` and took 1,124 s at 4 threads on a clean checkout of commit 2265e62 (`.ci/run` with an empty home folder). The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
 and extracted layout.
 
