@@ -6,7 +6,12 @@ SHELL := /bin/bash
 
 TOP ?= loupe_awb
 BUILD ?= build/flow
-THREADS ?= 4
+# Thread counts, pinned so that a build repeats the released one
+# Detailed routing's result depends on its thread count, so a count that a caller's environment sets must not change
+# it: these assignments override the environment, and only an explicit 'make THREADS=n' changes them. The released
+# build ran every stage at 8 threads and detailed routing at 12.
+THREADS := 8
+ROUTE_THREADS := 12
 FLOW_HOME ?= /opt/orfs/flow
 
 ifneq ($(wildcard design.json),)
@@ -64,11 +69,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Run one stage and time it
+# Run one stage and time it, at the thread count of argument 4 if given
 define run_stage
-	@echo "make: $(1) started"
+	@echo "make: $(1) started at $(or $(4),$(THREADS)) threads"
 	@start=$$(date +%s); \
-	$(3) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log && \
+	$(3) openroad -no_splash -threads $(or $(4),$(THREADS)) -exit $(2) 2>&1 | tee $(BUILD)/logs/$(1).log && \
 	echo "make: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/reports/runtime.txt
 endef
 
@@ -131,7 +136,7 @@ $(BUILD)/8_route.sha: $(BUILD)/7_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$^,)
 
 $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
-	$(call run_stage,8_route,flow/route.tcl)
+	$(call run_stage,8_route,flow/route.tcl,THREADS=$(ROUTE_THREADS),$(ROUTE_THREADS))
 
 # Timing ECO on the routed design
 $(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/eco_route.tcl flow/trees.tcl scripts/compare_wires.py $(FLOW_COMMON) FORCE

@@ -42,8 +42,9 @@ extract_routed
 # Read the constraints on the extracted wires
 # The port budgets count from the register nearest each tree's mean arrival, which the constraints pick as they are
 # read, so they are read once the extracted wires are in, as sign-off reads them. The scan inputs keep their
-# shift-mode hold check, which the functional constraints leave out: in the build of commit e991ded three of them
-# missed hold at sign-off by up to 26 ps after the shift-mode repairs before routing.
+# shift-mode hold check, which the functional constraints leave out: in the rebuild whose stages up to routing ran
+# the flow of commit 412da7c and whose ECO ran that of commit c7031e8, three of them missed hold at sign-off by up to
+# 26 ps after the shift-mode repairs before routing.
 set eco_sdc $build_dir/9_eco_constraints.sdc
 set source [open $::env(SDC_FILE)]
 set lines [split [read $source] \n]
@@ -182,9 +183,10 @@ proc timed {label body} {
 }
 
 # Find the clock nets with slow edges at their registers
-# Sign-off bounds clock-pin slew at TT to 60 ps. The ECO times SS and FF only, and at SS the worst clock pin of the build
-# of commit e991ded read 71.2 ps against 67.7 ps at TT, since the wire sets the edge there. A clock net whose sinks
-# see more than 57 ps at SS, 54 ps at TT by that ratio, is split so that each group has its own buffer.
+# Sign-off bounds clock-pin slew at TT to 60 ps. The ECO times SS and FF only, and at SS the worst clock pin of that
+# rebuild (flow of commit 412da7c, ECO of commit c7031e8) read 71.2 ps against 67.7 ps at TT, since the wire sets the
+# edge there. A clock net whose sinks see more than 57 ps at SS, 54 ps at TT by that ratio, is split so that each
+# group has its own buffer.
 set clock_slew_limit 57.0
 proc slow_clock_nets {} {
   set nets {}

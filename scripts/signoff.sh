@@ -37,8 +37,8 @@ openroad_script() {
 }
 
 # Layout to GDS
-step build make final BUILD="$build" THREADS="$threads"
-step views make views BUILD="$build" THREADS="$threads"
+step build make final BUILD="$build"
+step views make views BUILD="$build"
 
 # Sign-off, every check
 step signoff signoff_pass ${SIGNOFF_ARGS:-}
