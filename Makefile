@@ -153,9 +153,9 @@ $(BUILD)/final.gds: $(BUILD)/final.sha
 	$(call run_stage,final,flow/final.tcl)
 	klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
-# Hand-off views: GDS, abstract, netlist, SPEF, SDC of both modes and one Liberty view per corner
+# Hand-off views: GDS, abstract, netlist, SPEF, SDC of both modes and a max and a min Liberty view per corner
 # The slow session extracts the SPEF that the other sessions read.
-$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/final.gds flow/views.tcl $(SDC)
+$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/final.gds flow/views.tcl flow/liberty_arcs.tcl $(SDC)
 	@mkdir -p $(BUILD)/views
 	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
@@ -172,11 +172,14 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/final.gds flow/abstract.tcl flow/setup.tcl
 	@mkdir -p $(BUILD)/views
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/abstract.log
 
-# Liberty views against the block's own timing
+# Liberty views against the block's own timing, at both corners in parallel
 .PHONY: check-views
-check-views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib scripts/check_liberty.tcl $(BUILD)/views/$(TOP)_shift.sdc $(BUILD)/views/$(TOP).lef
-	VIEW_CORNER=slow $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty_ss.log
-	VIEW_CORNER=fast $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(BUILD)/logs/check_liberty_ff.log
+check-views: views scripts/check_liberty.tcl
+	VIEW_CORNER=slow $(OPENROAD) scripts/check_liberty.tcl > $(BUILD)/logs/check_liberty_ss.log 2>&1 & slow=$$!; \
+	VIEW_CORNER=fast $(OPENROAD) scripts/check_liberty.tcl > $(BUILD)/logs/check_liberty_ff.log 2>&1; fast=$$?; \
+	wait $$slow; slow=$$?; \
+	grep -h '^liberty: \(MISS\|reading\|[0-9]\)\|^LIBERTY' $(BUILD)/logs/check_liberty_ss.log $(BUILD)/logs/check_liberty_ff.log; \
+	[ $$slow -eq 0 ] && [ $$fast -eq 0 ]
 
 # Picture of the placed layout
 $(BUILD)/place.png: $(BUILD)/5_place.odb flow/image.tcl flow/image.py

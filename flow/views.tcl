@@ -50,22 +50,29 @@ puts $sink [join $kept \n]
 close $sink
 read_constraints $view_sdc
 
-# Write the Liberty view of the functional mode
+# Write the Liberty model of the functional mode
 if {$mode eq "func"} {
-  set liberty $views_dir/${top_name}_$corner_suffix.lib
-  write_timing_model -library_name ${top_name}_$corner_suffix -cell_name $top_name $liberty
-  puts "views: wrote [file tail $liberty] in $views_dir"
+  set model $views_dir/${top_name}_${corner_suffix}_model.lib
+  write_timing_model -library_name ${top_name}_$corner_suffix -cell_name $top_name $model
 }
 
-# Restore the output load
-eval [lindex $load_lines 0]
-
-# Write the resolved constraints
+# Write the resolved constraints with the output load
 # The port budgets name the register whose clock arrival is nearest its tree's mean, which each session picks at its
 # own corner. The constraints are written from the slow session only.
+eval [lindex $load_lines 0]
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $views_dir/${top_name}_$mode.sdc
   puts "views: wrote ${top_name}_$mode.sdc in $views_dir"
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Measure the output arcs for the max and min views
+# write_timing_model gives each output one arc, from the longest path, which a top-level timer would also take for
+# hold. Its file is kept as the template, and the output delay tables are measured again over a load axis of each
+# port's own, once on the longest paths for the max view and once on the shortest for the min view.
+if {$mode eq "func"} {
+  source [file dirname [info script]]/liberty_arcs.tcl
+  write_output_arcs $model $spef $views_dir/${top_name}_$corner_suffix.lib \
+    $views_dir/${top_name}_${corner_suffix}_min.lib
+}

@@ -9,20 +9,22 @@ source [file dirname [info script]]/../flow/setup.tcl
 
 set corner $::env(VIEW_CORNER)
 set views_dir $build_dir/views
-set liberty [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : \
-  "$views_dir/${top_name}_[dict get {slow ss fast ff} $corner].lib"}]
+set suffix [dict get {slow ss fast ff} $corner]
+set liberty(max) [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views_dir/${top_name}_$suffix.lib"}]
+set liberty(min) [expr {[info exists ::env(LIBERTY_MIN)] ? $::env(LIBERTY_MIN) : \
+  "$views_dir/${top_name}_${suffix}_min.lib"}]
 set load 10.0
 set tolerance 2.0
-set input_ports {pix_in_valid pix_in_r[0] pix_in_sof pix_out_ready s_axi_awvalid s_axi_wdata[0] s_axi_bready}
-set output_ports {pix_in_ready pix_out_valid pix_out_r[0] s_axi_awready s_axi_rdata[0] s_axi_bvalid}
 set failures 0
+set compared 0
 
 proc finish {} {
   if {$::failures} {
-    puts "LIBERTY FAIL $::failures comparisons differ by more than $::tolerance ps or could not be made"
+    puts "LIBERTY FAIL $::failures of [expr {$::compared + $::failures}] comparisons differ by more than\
+      $::tolerance ps or could not be made"
     exit 1
   }
-  puts "LIBERTY PASS every comparison within $::tolerance ps"
+  puts "LIBERTY PASS all $::compared comparisons within $::tolerance ps"
   exit 0
 }
 
@@ -31,74 +33,76 @@ proc miss {message} {
   incr ::failures
 }
 
-# Read the Liberty view as text
-puts "liberty: reading $liberty"
-if {[catch {set source [open $liberty]} message]} {
-  miss $message
-  finish
-}
-set liberty_text [read $source]
-close $source
-
-# Return the group that opens at an index, up to its closing brace
-proc group_at {text start} {
+# Read the pins of a view
+# Returns a dict of pin name to direction, capacitance and arcs. Each arc is keyed by related pin, timing type and
+# table name, and holds the table's index and values.
+proc read_view {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set pins {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
   set depth 0
-  set length [string length $text]
-  for {set index [string first "\{" $text $start]} {$index < $length} {incr index} {
-    switch -- [string index $text $index] {
-      "\{" {incr depth}
-      "\}" {
-        incr depth -1
-        if {$depth == 0} {
-          return [string range $text $start $index]
-        }
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*(pin|bus)\("(.*)"\)\s*\{$} $line -> group pin]} {
+      if {$group eq "bus"} {
+        set pin ""
+      } else {
+        dict set pins $pin arcs {}
       }
+    } elseif {$pin eq ""} {
+    } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+      dict set pins $pin direction $direction
+    } elseif {$table eq "" && [regexp {^\s*capacitance : ([-0-9.eE]+);$} $line -> capacitance]} {
+      dict set pins $pin capacitance $capacitance
+    } elseif {[regexp {^\s*timing\(\)\s*\{$} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "(.*)";$} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\((\w+)\)\s*\{$} $line -> table template]} {
+      set index {}
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\);$} $line -> text]} {
+      set index [split [string map {" " ""} $text] ,]
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\);$} $line -> text]} {
+      if {$type eq ""} {
+        error "$file line $number: table $table of pin $pin outside a timing group with a type"
+      }
+      dict set pins $pin arcs [list $related $type $table] [list $index [split [string map {" " ""} $text] ,]]
+      set table ""
     }
   }
-  return ""
+  if {![dict size $pins]} {
+    error "$file holds no pin"
+  }
+  return $pins
 }
 
-# Return the value of one table of a timing group, at the given load for a delay table
-# NLDM tables are read by linear interpolation between the two nearest indices, as a timer does.
-proc table_value {timing table load} {
-  if {![regexp "$table\\(\[^)\]*\\)\\s*\\{(\[^\}\]*)\\}" $timing -> body]} {
-    return ""
-  }
-  if {![regexp {values\("([^"]*)"\)} $body -> values]} {
-    return ""
-  }
-  set values [split [string map {" " ""} $values] ,]
-  if {![regexp {index_1\("([^"]*)"\)} $body -> indices]} {
+# Return a table's value at an index value, by linear interpolation as a timer does
+proc table_value {table x} {
+  lassign $table index values
+  if {![llength $index]} {
     return [lindex $values 0]
   }
-  set indices [split [string map {" " ""} $indices] ,]
-  set last [expr {[llength $indices] - 2}]
-  for {set index 0} {$index < $last && [lindex $indices $index+1] < $load} {incr index} {}
-  lassign [lrange $indices $index $index+1] x1 x2
-  lassign [lrange $values $index $index+1] y1 y2
-  return [expr {$y1 + ($y2 - $y1) * ($load - $x1) / ($x2 - $x1)}]
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && [lindex $index $i+1] < $x} {incr i} {}
+  lassign [lrange $index $i $i+1] x1 x2
+  lassign [lrange $values $i $i+1] y1 y2
+  return [expr {$y1 + ($y2 - $y1) * ($x - $x1) / ($x2 - $x1)}]
 }
 
-# Find the timing group of a pin by its related pin and type
-# A timer adds the pin's own capacitance, which holds the block's wire on the port, to the load of an output arc.
-proc model_value {port related type table} {
-  set start [string first "pin(\"$port\")" $::liberty_text]
-  if {$start < 0} {
-    return ""
+# Read both views
+foreach side {max min} {
+  puts "liberty: reading the $side view $liberty($side)"
+  if {[catch {set view($side) [read_view $liberty($side)]} message]} {
+    miss "$side view: $message"
+    finish
   }
-  set pin [group_at $::liberty_text $start]
-  if {![regexp {capacitance : ([0-9.]+);} $pin -> capacitance]} {
-    return ""
-  }
-  set from 0
-  while {[set next [string first "timing()" $pin $from]] >= 0} {
-    set timing [group_at $pin $next]
-    set from [expr {$next + [string length $timing]}]
-    if {[regexp "related_pin : \"$related\";" $timing] && [regexp "timing_type : $type;" $timing]} {
-      return [table_value $timing $table [expr {$::load + $capacitance}]]
-    }
-  }
-  return ""
 }
 
 # Read the block at the corner with the view constraints
@@ -115,118 +119,175 @@ set_load $load [all_outputs]
 set ::clock_tree_built 1
 read_constraints $views_dir/view_constraints_func.sdc
 
-# Check that every port of the block has a pin in the view
-set ports_without_pin {}
-foreach port [get_ports *] {
-  if {[string first "pin(\"[get_full_name $port]\")" $liberty_text] < 0} {
-    lappend ports_without_pin [get_full_name $port]
-  }
-}
-if {[llength $ports_without_pin]} {
-  miss "no pin in the view for [llength $ports_without_pin] of [llength [get_ports *]] ports:\
-    [lrange $ports_without_pin 0 9]"
-} else {
-  puts "liberty: ok    all [llength [get_ports *]] ports of the block have a pin in the view"
-}
-
-# Return the port arrival and the slack of the worst path of one transition
-# Each search frees the paths of the one before, so the figures are taken at once.
-proc worst_path {direction port transition side} {
-  set paths [find_timing_paths -${transition}_$direction [get_ports $port] -path_delay $side -group_path_count 1 \
-    -endpoint_path_count 1]
-  if {![llength $paths]} {
-    return ""
-  }
-  set path [lindex $paths 0]
-  set points [get_property $path points]
-  set point [lindex $points [expr {$direction eq "from" ? 0 : "end"}]]
-  set clock [get_property $path [expr {$direction eq "from" ? "endpoint_clock" : "startpoint_clock"}]]
-  set clock_name [expr {$clock in {"" NULL} ? "unclocked" : [get_name $clock]}]
-  return [list [get_property $point arrival] [get_property $path slack] $clock_name]
-}
-
-proc related_clock {port} {
-  return [expr {[string match s_axi_* $port] ? "axi_clk" : "clk"}]
-}
-
-# Measure the port budgets and delays of the block
-# Setup: the latest arrival at the port, from the capturing clock's edge at its own port, is the path's arrival at
-# the port plus its slack, and the model's setup is one period less that. Hold: the earliest arrival is the arrival
-# less the hold slack, which the model's hold gives directly. Outputs: the latest and the earliest arrival at the port
-# into the load, from the launching clock's edge at its own port.
-proc block_figures {} {
-  set figures {}
-  foreach port $::input_ports {
-    set period [get_property [get_clocks [related_clock $port]] period]
-    foreach transition {rise fall} {
-      foreach {side type} {max setup_rising min hold_rising} {
-        set path [worst_path from $port $transition $side]
-        lassign $path arrival slack clock
-        if {$path eq "" || $clock ne [related_clock $port]} {
-          dict set figures [list $port $type $transition] ""
-          continue
-        }
-        set budget [expr {$arrival + ($side eq "max" ? 1 : -1) * $slack}]
-        dict set figures [list $port $type $transition] [expr {$side eq "max" ? $period - $budget : $budget}]
-      }
-    }
-  }
-  foreach port $::output_ports {
-    foreach transition {rise fall} {
-      foreach {side type} {max longest min shortest} {
-        set path [worst_path to $port $transition $side]
-        lassign $path arrival slack clock
-        dict set figures [list $port $type $transition] \
-          [expr {$path eq "" || $clock ne [related_clock $port] ? "" : $arrival}]
-      }
-    }
-  }
-  return $figures
-}
-
-# Take out the clock uncertainty
-# The model carries none, because the top level applies its own uncertainty to the clocks at the block's ports.
+# Take out the uncertainty and the derates
+# The views carry neither, because the top level applies its own to the clocks at the block's ports and to the
+# block's arcs.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-puts "liberty: measuring the block with its on-chip variation derates"
-set derated [block_figures]
-
-# Take out the derates
-# write_timing_model leaves out set_timing_derate, so the views carry none, and the top level derates the block's
-# arcs with its own. The block is compared without them. The difference is kept to show what the derates are worth.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    set_clock_uncertainty -from $from -to $to -setup 0
+    set_clock_uncertainty -from $from -to $to -hold 0
+  }
+}
 unset_timing_derate
-puts "liberty: measuring the block without derates"
-set figures [block_figures]
 
-# Compare the model with the block
-# The view has one arc from the clock to each output, its longest path, and a timer takes it for the shortest path
-# as well. That arc is therefore also compared with the block's shortest path, which is what hold at the top sees.
-puts [format "liberty:       %-15s %-16s %9s %9s %10s %9s" port check block model difference derates]
-dict for {key block} $figures {
-  lassign $key port type transition
-  switch -- $type {
-    setup_rising - hold_rising {
-      set model [model_value $port [related_clock $port] $type ${transition}_constraint]
+# Check that every port of the block has a pin in both views
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  foreach side {max min} {
+    if {![dict exists $view($side) $name]} {
+      miss "$name: no pin in the $side view"
+    } elseif {$direction ni {power ground} && [dict get $view($side) $name direction] ne $direction} {
+      miss "$name: $side view direction [dict get $view($side) $name direction], block\
+        [get_property $port direction]"
     }
-    longest - shortest {
-      set model [model_value $port [related_clock $port] rising_edge cell_$transition]
-    }
   }
-  if {$model eq "" || $block eq ""} {
-    miss "$port $type $transition: no [expr {$model eq "" ? "model arc" : "block path from [related_clock $port]"}]"
-    continue
+}
+foreach side {max min} {
+  if {[dict size $view($side)] != [llength [get_ports *]]} {
+    miss "$side view has [dict size $view($side)] pins, the block [llength [get_ports *]] ports"
   }
-  set with_derates [dict get $derated $key]
-  if {$with_derates ne ""} {
-    set with_derates [format %.2f [expr {$with_derates - $block}]]
+}
+
+# Compare one figure of the block with one arc of a view
+proc compare {port what block side arc table x} {
+  if {![dict exists $::view($side) $port]} {
+    return
   }
-  set line [format "%-15s %-16s %9.2f %9.2f %10.2f %9s" $port "$type $transition" $block $model \
-    [expr {$model - $block}] $with_derates]
-  if {abs($model - $block) > $tolerance} {
+  set key [list {*}$arc $table]
+  if {![dict exists $::view($side) $port arcs $key]} {
+    miss "$port $what: no $side view arc [join $key /]"
+    return
+  }
+  set model [table_value [dict get $::view($side) $port arcs $key] $x]
+  set line [format "%-18s %-22s %9.2f %9.2f %8.2f  %s" $port $what $block $model [expr {$model - $block}] $side]
+  if {abs($model - $block) > $::tolerance} {
     miss $line
   } else {
+    incr ::compared
     puts "liberty: ok    $line"
   }
 }
+
+# Check that a view holds no arc of a pin that the block does not time
+proc expect_no_arc {port reason} {
+  foreach side {max min} {
+    foreach key [dict keys [dict get $::view($side) $port arcs]] {
+      miss "$port: $side view has arc [join $key /], but $reason"
+    }
+  }
+}
+
+# Compare the inputs
+# Setup is one period less the latest arrival that the port may have, that is the worst path's arrival plus its
+# slack. Hold is the earliest arrival, the arrival less the hold slack. Both count from the edge of the port's own
+# clock at its port, which must also capture the path.
+puts [format "liberty:       %-18s %-22s %9s %9s %8s  %s" port check block view difference view]
+set input_count 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || [get_property $port direction] in {power ground}} {
+    continue
+  }
+  incr input_count
+  set timed 0
+  foreach transition {rise fall} {
+    foreach {side type} {max setup_rising min hold_rising} {
+      set paths [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1]
+      foreach path $paths {
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        if {$capture in {"" NULL}} {
+          continue
+        }
+
+        # Count a port without input delay, bounded by set_max_delay alone, from the capturing clock's edge
+        if {$launch in {"" NULL}} {
+          set launch $capture
+        }
+        set timed 1
+        if {[get_property [get_property $path endpoint] is_port]} {
+          miss "$name: $side path through the block to [get_full_name [get_property $path endpoint]]"
+          continue
+        }
+        if {[get_name $launch] ne [get_name $capture]} {
+          miss "$name: $side path from [get_name $launch] captured by [get_name $capture]"
+          continue
+        }
+        set arrival [get_property [lindex [get_property $path points] 0] arrival]
+        set slack [get_property $path slack]
+        if {$side eq "max"} {
+          set block [expr {[get_property $launch period] - $arrival - $slack}]
+        } else {
+          set block [expr {$arrival - $slack}]
+        }
+        foreach view_side {max min} {
+          compare $name "$type $transition" $block $view_side [list [get_name $launch] $type] \
+            ${transition}_constraint 0
+        }
+      }
+    }
+  }
+  if {!$timed} {
+    expect_no_arc $name "the block times no path from it"
+  }
+}
+
+# Compare the outputs
+# The longest path is compared with the max view and the shortest with the min view, at the load plus the pin's
+# capacitance, which holds the block's wire on the port and which a timer adds to the load.
+set output_count 0
+foreach {side kind} {max longest min shortest} {
+  foreach transition {rise fall} {
+    set arrivals($side,$transition) {}
+    set paths [find_timing_paths -${transition}_to [all_outputs] -path_delay $side -group_path_count 100000 \
+      -endpoint_path_count 1]
+    foreach path $paths {
+      set clock [get_property $path startpoint_clock]
+      if {$clock in {"" NULL}} {
+        continue
+      }
+      set name [get_full_name [get_property $path endpoint]]
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      set key [list $name [get_name $clock]]
+      if {![dict exists $arrivals($side,$transition) $key] || ($side eq "max" ? \
+          $arrival > [dict get $arrivals($side,$transition) $key] : \
+          $arrival < [dict get $arrivals($side,$transition) $key])} {
+        dict set arrivals($side,$transition) $key $arrival
+      }
+    }
+  }
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  incr output_count
+  set timed 0
+  foreach {side kind} {max longest min shortest} {
+    foreach transition {rise fall} {
+      dict for {key arrival} $arrivals($side,$transition) {
+        lassign $key output clock
+        if {$output ne $name} {
+          continue
+        }
+        set timed 1
+        if {![dict exists $view($side) $name capacitance]} {
+          miss "$name: no capacitance in the $side view"
+          continue
+        }
+        set capacitance [dict get $view($side) $name capacitance]
+        compare $name "$kind $transition" $arrival $side [list $clock rising_edge] cell_$transition \
+          [expr {$load + $capacitance}]
+      }
+    }
+  }
+  if {!$timed} {
+    expect_no_arc $name "the block times no path to it"
+  }
+}
+puts "liberty: $input_count inputs besides the clocks and $output_count outputs checked"
 
 finish

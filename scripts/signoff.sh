@@ -52,6 +52,8 @@ step reserved-tracks openroad_script BUILD="$build" DB="$build/final.odb" script
 step clock-trees openroad_script BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" scripts/check_clock_trees.tcl
 step abstract scripts/check_abstract.py "$build/final.def" "$build/views/loupe_awb.lef"
 step abstract-selftest env BUILD="$build" tests/checks/abstract_selftest.sh
+step check-views make check-views BUILD="$build"
+step liberty-selftest env BUILD="$build" tests/checks/liberty_selftest.sh
 step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains_cts.txt"
 step xsim scripts/xsim.sh "$build/final.v"
 

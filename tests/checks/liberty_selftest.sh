@@ -7,17 +7,19 @@ export BUILD=${BUILD:-build/flow}
 export VIEW_CORNER=${VIEW_CORNER:-slow}
 threads=${THREADS:-2}
 liberty=$BUILD/views/loupe_awb_$([ "$VIEW_CORNER" = slow ] && echo ss || echo ff).lib
+liberty_min=${liberty%.lib}_min.lib
 work=${CHECK_WORK:-build/checks}
 mkdir -p "$work"
-for file in "$liberty" "$BUILD/final.odb" "$BUILD/views/loupe_awb.spef" "$BUILD/views/view_constraints_func.sdc"; do
+for file in "$liberty" "$liberty_min" "$BUILD/final.odb" "$BUILD/views/loupe_awb.spef" "$BUILD/views/view_constraints_func.sdc"; do
     [ -f "$file" ] || { echo "selftest: missing $file"; exit 1; }
 done
 failed=0
 
 # Rewrite the timing groups of one pin
-# Every timing group of the pin whose timing_type matches is scaled by a factor, or dropped for a factor of 0.
+# Every timing group of the pin whose timing_type matches is scaled by a factor and shifted by an offset in ps, or
+# dropped for a factor of 0.
 edit_arc() {
-    awk -v pin="$1" -v type="$2" -v factor="$3" '
+    awk -v pin="$1" -v type="$2" -v factor="$3" -v offset="${4:-0}" '
         /^    pin\("/ {inside = index($0, "pin(\"" pin "\")") > 0}
         inside && /^      timing\(\) \{/ {held = 1; group = ""}
         held {
@@ -31,7 +33,7 @@ edit_arc() {
                 if (match(lines[i], /values\("[^"]*"\)/)) {
                     split(substr(lines[i], RSTART + 8, RLENGTH - 10), values, ",")
                     text = ""
-                    for (j = 1; j in values; j++) text = text (j > 1 ? "," : "") sprintf("%.5f", values[j] * factor)
+                    for (j = 1; j in values; j++) text = text (j > 1 ? "," : "") sprintf("%.5f", values[j] * factor + offset)
                     lines[i] = substr(lines[i], 1, RSTART + 7) text "\")" substr(lines[i], RSTART + RLENGTH)
                 }
                 print lines[i]
@@ -49,11 +51,11 @@ drop_pin() {
         {print}'
 }
 
-# Run the check on one view and return its log
+# Run the check on a pair of views and return its log
 run_check() {
-    local name=$1 file=$2 log=$work/liberty_$1.log
-    echo "selftest: checking $name view $file" >&2
-    LIBERTY=$file openroad -no_splash -threads "$threads" -exit scripts/check_liberty.tcl > "$log" 2>&1
+    local name=$1 max=$2 min=$3 log=$work/liberty_$1.log
+    echo "selftest: checking $name views $max and $min" >&2
+    LIBERTY=$max LIBERTY_MIN=$min openroad -no_splash -threads "$threads" -exit scripts/check_liberty.tcl > "$log" 2>&1
     echo "selftest: exit status $? of the check, last line: $(tail -1 "$log")" >&2
     echo "$log"
 }
@@ -63,69 +65,64 @@ misses() {
     grep '^liberty: MISS' "$1" | awk '{print $3, $4, $5}' | sort
 }
 
-# Expect a check to have finished with a verdict
-expect_verdict() {
-    if tail -1 "$2" | grep -Eq '^LIBERTY (PASS|FAIL)'; then
-        echo "selftest: ok    $1 view checked: $(tail -1 "$2")"
-    else
-        echo "selftest: MISS  $1 view: the check did not finish with a verdict"
-        failed=1
-    fi
-}
-
-# Check the built view
-# Its output arcs may miss the block by a few picoseconds, and its shortest output paths do miss, because the view
-# holds only the longest. Those misses are listed, and each break must add exactly its own to them.
-built=$(run_check built "$liberty")
-expect_verdict built "$built"
-compared=$(grep -Ec '^liberty: (ok|MISS) +[a-z_]+(\[0\])? +(setup_rising|hold_rising|longest|shortest) ' "$built")
-if [ "$compared" -eq 52 ]; then
-    echo "selftest: ok    built view makes all 52 comparisons"
-else
-    echo "selftest: MISS  built view makes $compared comparisons, expected 52"
-    failed=1
-fi
-if grep -Eq '^liberty: MISS +(.* (setup_rising|hold_rising) |no pin)' "$built"; then
-    echo "selftest: MISS  built view misses an input arc or a pin"
-    failed=1
-else
-    echo "selftest: ok    built view matches every input arc and has every pin"
-fi
-echo "selftest: built view misses $(misses "$built" | wc -l) comparisons:"
-misses "$built" | sed 's/^/    /'
-
-# Break two arcs by scale, drop two arcs and one pin
-# A 1% longer clock-to-output arc is about 8 ps late at SS, and a 2% longer hold time about 6 ps.
-broken=$work/liberty_broken.lib
+# Break arcs, drop an arc and a pin
+# A shortest-path arc 2% shorter is at least 5 ps early at SS, and a 1% longer longest-path arc at least 3 ps late.
+# Hold times lie near zero, so a hold arc is shifted by 3 ps instead. The check must find each break and nothing
+# else.
+broken_max=$work/liberty_broken.lib
+broken_min=$work/liberty_broken_min.lib
 edit_arc 'pix_out_r[0]' rising_edge 1.01 < "$liberty" |
-    edit_arc 's_axi_wdata[0]' hold_rising 1.02 |
     edit_arc pix_in_valid setup_rising 0 |
-    drop_pin pix_in_eol > "$broken"
-echo "selftest: broken view $broken, $(diff "$liberty" "$broken" | grep -c '^[<>]') lines changed"
-log=$(run_check broken "$broken")
-expect_verdict broken "$log"
-expected=$(printf '%s\n' 'pix_out_r[0] longest rise' 'pix_out_r[0] longest fall' 's_axi_wdata[0] hold_rising rise' \
-    's_axi_wdata[0] hold_rising fall' 'pix_in_valid setup_rising rise:' 'pix_in_valid setup_rising fall:' 'no pin in' | sort)
-added=$(comm -13 <(misses "$built") <(misses "$log"))
-lost=$(comm -23 <(misses "$built") <(misses "$log"))
+    drop_pin pix_in_eol > "$broken_max"
+edit_arc 'pix_out_g[3]' rising_edge 0.98 < "$liberty_min" |
+    edit_arc 's_axi_wdata[0]' hold_rising 1 3 > "$broken_min"
+echo "selftest: broken views, $(diff "$liberty" "$broken_max" | grep -c '^[<>]') and\
+ $(diff "$liberty_min" "$broken_min" | grep -c '^[<>]') lines changed"
+
+# Check the built and the broken views side by side
+run_check built "$liberty" "$liberty_min" > "$work/liberty_built.path" &
+run_check broken "$broken_max" "$broken_min" > "$work/liberty_broken.path"
+wait
+built=$(cat "$work/liberty_built.path")
+log=$(cat "$work/liberty_broken.path")
+
+# Check the built views, which must match the block at every port
+if tail -1 "$built" | grep -q '^LIBERTY PASS' && ! grep -q '^liberty: MISS' "$built"; then
+    echo "selftest: ok    built views pass: $(tail -1 "$built")"
+else
+    echo "selftest: MISS  built views should pass: $(tail -1 "$built")"
+    failed=1
+fi
+
+# Check that the broken views fail with exactly their own misses
+if tail -1 "$log" | grep -q '^LIBERTY FAIL'; then
+    echo "selftest: ok    broken views fail: $(tail -1 "$log")"
+else
+    echo "selftest: MISS  broken views should fail: $(tail -1 "$log")"
+    failed=1
+fi
+expected=$(printf '%s\n' 'pix_out_r[0] longest rise' 'pix_out_r[0] longest fall' 'pix_out_g[3] shortest rise' \
+    'pix_out_g[3] shortest fall' 's_axi_wdata[0] hold_rising rise' 's_axi_wdata[0] hold_rising fall' \
+    'pix_in_valid setup_rising rise:' 'pix_in_valid setup_rising fall:' 'pix_in_eol: no pin' 'max view has' | sort)
+found=$(misses "$log" | sort -u)
 while read -r key; do
-    if grep -qxF "$key" <<< "$added"; then
-        echo "selftest: ok    broken view adds the miss $key"
+    if grep -qxF "$key" <<< "$found"; then
+        echo "selftest: ok    broken views give the miss $key"
     else
-        echo "selftest: MISS  broken view should add the miss $key"
+        echo "selftest: MISS  broken views should give the miss $key"
         failed=1
     fi
 done <<< "$expected"
-if [ "$(comm -13 <(echo "$expected") <(echo "$added") | grep -c .)" -ne 0 ] || [ -n "$lost" ]; then
-    echo "selftest: MISS  broken view changes other comparisons:"
-    comm -13 <(echo "$expected") <(echo "$added") | sed 's/^/    added /'
-    echo "$lost" | grep . | sed 's/^/    lost /'
+extra=$(comm -13 <(echo "$expected") <(echo "$found"))
+if [ -n "$extra" ]; then
+    echo "selftest: MISS  broken views give other misses:"
+    echo "$extra" | sed 's/^/    /'
     failed=1
 fi
 
 # Check a missing view
-log=$(run_check missing "$work/liberty_missing.lib")
-if tail -1 "$log" | grep -q '^LIBERTY FAIL' && grep -q "^liberty: MISS  couldn't open" "$log"; then
+log=$(run_check missing "$liberty" "$work/liberty_missing_min.lib")
+if tail -1 "$log" | grep -q '^LIBERTY FAIL' && grep -q "^liberty: MISS  min view: couldn't open" "$log"; then
     echo "selftest: ok    missing view fails"
 else
     echo "selftest: MISS  missing view should fail"
@@ -136,4 +133,4 @@ if [ $failed -ne 0 ]; then
     echo "selftest: FAIL"
     exit 1
 fi
-echo "selftest: PASS, the built view matches every input arc, and every break is found"
+echo "selftest: PASS, the built views match the block, and every break is found"
