@@ -501,6 +501,41 @@ south band        AXI slave, register bank, delay line; AXI, reset, clock
 Channels between macros leave room for about five hold buffers on every SRAM
 input, because the SRAM models need 50 ps of hold at every corner.
 
+Each SRAM group is centred on a fixed fraction of the core width, 0.20 for the
+grid SRAMs and 0.56 for the line SRAMs, with its west edge rounded to the
+54 nm site grid. Within a group the SRAMs follow from west to east with the
+channel widths below and abut where their pinless sides meet. Every SRAM's
+top edge lies on the north core edge at 114.480 um, and its signal pins lie
+on the M4 tracks.
+
+================================  ===============  ===============  ===========
+SRAM                              Master           Origin (um)      Orientation
+================================  ===============  ===============  ===========
+``u_tile.u_grid_ram0.u_mem``      fakeram7_256x32  25.380, 72.480   FN
+``u_tile.u_grid_ram1.u_mem``      fakeram7_256x32  40.220, 72.480   N
+``u_smooth_v.u_line_ram0.u_mem``  fakeram_256x64   57.618, 72.480   FN
+``u_smooth_v.u_line_ram1.u_mem``  fakeram_256x64   82.978, 72.480   N
+``u_smooth_v.u_line_ram2.u_mem``  fakeram_256x64   99.698, 72.480   FN
+``u_smooth_v.u_line_ram3.u_mem``  fakeram_256x64   125.058, 72.480  N
+================================  ===============  ===============  ===========
+
+=====================  ==========================================================
+Keep-out               Size and place
+=====================  ==========================================================
+Grid channel           6.48 um (12 sites) between the two grid SRAMs
+Line channels          8.64 um (16 sites) within each line SRAM pair
+Halo                   a hard placement blockage 1.08 um (2 sites) wide around
+                       each SRAM
+Channel blockage       a soft placement blockage in each channel, from halo to
+                       halo across and over the SRAM height, so that global
+                       placement leaves the channel to the hold buffers
+=====================  ==========================================================
+
+Five BUFx2 cells on each of the 42 or 74 data, address and control inputs of
+an SRAM need 2.89 um of grid channel and 3.45 um of line channel over the
+SRAM height. The channels are about twice that, for the repair buffers of
+the other nets that cross them.
+
 The RTL is frozen with the content of commit cf6b642, the last commit that
 changed ``rtl/``. No result of the first full pass through global routing
 called for an RTL change: gate simulation, equivalence and the RTL

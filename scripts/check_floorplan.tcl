@@ -107,92 +107,270 @@ foreach message [lrange $pin_errors 0 9] {
   puts "      $message"
 }
 
-# Check the macros
+# Find the SRAMs of each group
+# The specification's floorplan gives each group's master and count, its centre as a fraction of the core width, the
+# channel widths and the halo. The flow's settings hold the same channel widths and halo.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+array set group_pattern {grid {^u_tile[./]u_grid_ram\d[./]} line {^u_smooth_v[./]u_line_ram\d[./]}}
+array set group_master {grid fakeram7_256x32 line fakeram_256x64}
+array set group_count {grid 2 line 4}
+array set group_center {grid 0.20 line 0.56}
+array set group_channel [list grid $grid_channel line $line_channel]
+array set members {grid {} line {}}
 set macro_errors {}
 foreach inst $macros {
+  set group ""
+  foreach name {grid line} {
+    if {[regexp $group_pattern($name) [$inst getName]]} {
+      set group $name
+    }
+  }
+  if {$group eq ""} {
+    lappend macro_errors "[$inst getName] is in neither SRAM group"
+  } elseif {[[$inst getMaster] getName] ne $group_master($group)} {
+    lappend macro_errors "[$inst getName] is a [[$inst getMaster] getName], expected $group_master($group)"
+  } else {
+    lappend members($group) $inst
+  }
+}
+
+# Check each SRAM's status, orientation and north edge
+# The specification's core corners put the north core edge at 114.480 um.
+set north_edge [expr {round(114.480 * $dbu)}]
+foreach inst $macros {
   set box [$inst getBBox]
-  if {[$inst getOrient] ni {R0 MY}} {
-    lappend macro_errors "[$inst getName] is [$inst getOrient]"
-  }
-  if {[$box yMax] != [$core yMax]} {
-    lappend macro_errors "[$inst getName] top edge at [microns [$box yMax]], core edge at [microns [$core yMax]]"
-  }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
     lappend macro_errors "[$inst getName] is [$inst getPlacementStatus]"
   }
-}
-result macros [expr {[llength $macros] == 6 && [llength $macro_errors] == 0}] \
-  "[llength $macros] macros, N or FN, flush with the north core edge"
-foreach message $macro_errors {
-  puts "      $message"
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend macro_errors "[$inst getName] is [$inst getOrient]"
+  }
+  if {[$box yMax] != $north_edge || [$core yMax] != $north_edge} {
+    lappend macro_errors "[$inst getName] top edge at [microns [$box yMax]], core edge at [microns [$core yMax]],\
+      specified [microns $north_edge]"
+  }
 }
 
-# Check that each SRAM pair faces one channel
-# An FN macro has its pins on the east edge and an N macro on the west edge, so each FN macro must have an N macro
-# of the same kind across a channel to its east.
-set channel_errors {}
-set channels 0
-foreach left $macros {
-  if {[$left getOrient] ne "MY"} {
-    continue
-  }
-  set partner ""
-  foreach right $macros {
-    set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
-    if {[$right getOrient] eq "R0" && [[$right getMaster] getName] eq [[$left getMaster] getName]
-        && $gap > 0 && $gap < 20 * $dbu} {
-      set partner $right
+# Check that every SRAM pin lies on a track of its layer
+# This is the SRAMs' placement grid, on M4 the horizontal tracks at a 48 nm pitch. The 54 nm site grid does not
+# apply, because the SRAM widths of 8.36 and 16.72 um are not whole sites, so only the west SRAM of each group lies
+# on it.
+array set on_track {}
+foreach inst $macros {
+  set off_track {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    set layer_name [$layer getName]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {![info exists on_track($layer_name)]} {
+      set on_track($layer_name) 1
+      set grid [$block findTrackGrid $layer]
+      if {$grid ne "NULL"} {
+        foreach position [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}] {
+          set on_track($layer_name,$position) 1
+        }
+      }
+    }
+    set pin [$iterm getBBox]
+    set doubled [expr {$horizontal ? [$pin yMin] + [$pin yMax] : [$pin xMin] + [$pin xMax]}]
+    if {$doubled % 2 != 0 || ![info exists on_track($layer_name,[expr {$doubled / 2}])]} {
+      lappend off_track [$mterm getName]
     }
   }
-  if {$partner eq ""} {
-    lappend channel_errors "[$left getName] has no partner facing it"
-    continue
+  if {[llength $off_track] > 0} {
+    set first [[$inst findITerm [lindex $off_track 0]] getBBox]
+    lappend macro_errors "[$inst getName] has [llength $off_track] pins off the tracks of their layer,\
+      [lindex $off_track 0] from [microns [$first yMin]] to [microns [$first yMax]]"
   }
-  set gap [expr {[[$partner getBBox] xMin] - [[$left getBBox] xMax]}]
-  set needed [expr {[string match fakeram7_* [[$left getMaster] getName]] ? $grid_channel : $line_channel}]
-  if {$gap < round($needed * $dbu)} {
-    lappend channel_errors "[$left getName] and [$partner getName] leave [microns $gap] um, need $needed"
-  }
-  incr channels
-}
-result channels [expr {$channels == 3 && [llength $channel_errors] == 0}] \
-  "$channels SRAM pairs facing their own channels"
-foreach message $channel_errors {
-  puts "      $message"
 }
 
-# Check the keep-outs
-# Every macro has a hard blockage over its halo, every channel a soft one, and no cell sits in a halo.
-set halo [expr {round($macro_halo * $dbu)}]
-set keepout_errors {}
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
+# Find the edge that holds an SRAM's signal pins
+proc pin_edge {inst} {
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set edge [expr {[$pin xMin] == [$box xMin] ? "west" : [$pin xMax] == [$box xMax] ? "east" : "inside"}]
+    if {$edge ni $edges} {
+      lappend edges $edge
+    }
+  }
+  return [join $edges " and "]
+}
+
+# Check that each pair faces its channel at the floorplan's place
+# Each group is a row of mirrored pairs. The west SRAM of a pair has its pins on its east edge and the east one on
+# its west edge. The floorplan centres the group on its fraction of the core width and puts its west edge on the site
+# grid from the core's west edge. A pair's place is the centre line of its channel, and the channel item checks the
+# width, so together they fix every SRAM's x to the database unit.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pairs {}
+foreach group {grid line} {
+  set count [llength $members($group)]
+  if {$count != $group_count($group)} {
+    lappend macro_errors "$count $group SRAMs, specified $group_count($group)"
+    continue
+  }
+  set row [lmap entry [lsort -integer -index 0 [lmap inst $members($group) {list [[$inst getBBox] xMin] $inst}]] {
+    lindex $entry 1
+  }]
+  set width [[[lindex $row 0] getMaster] getWidth]
+  set channel [expr {round($group_channel($group) * $dbu)}]
+  set span [expr {$count * $width + $count / 2 * $channel}]
+  set offset [expr {$group_center($group) * [$core dx] - $span / 2.0}]
+  set west [expr {[$core xMin] + $site_width * round($offset / $site_width)}]
+  for {set index 0} {$index < $count} {incr index 2} {
+    set left [lindex $row $index]
+    set right [lindex $row $index+1]
+    lappend pairs [list $group $left $right]
+    foreach inst [list $left $right] side {east west} {
+      if {[pin_edge $inst] ne $side} {
+        lappend macro_errors "[$inst getName] has its pins on its [pin_edge $inst] edge, expected $side"
+      }
+    }
+    set expected [expr {2 * ($west + $index / 2 * (2 * $width + $channel) + $width) + $channel}]
+    set actual [expr {[[$left getBBox] xMax] + [[$right getBBox] xMin]}]
+    if {$actual != $expected} {
+      lappend macro_errors "[$left getName] and [$right getName] face a channel centred at\
+        [microns [expr {$actual / 2.0}]], floorplan [microns [expr {$expected / 2.0}]]"
+    }
   }
 }
+result macros [expr {[llength $macros] == 6 && [llength $pairs] == 3 && [llength $macro_errors] == 0}] \
+  "[llength $macros] SRAMs, N or FN, pins on tracks, flush with the north core edge at [microns $north_edge],\
+  [llength $pairs] pairs at the floorplan's places"
+list_first $macro_errors
+
+# Check the channel widths
+# Each channel has the specified width, and the room that the specification asks for: about five hold buffers on every
+# input of the two SRAMs that face it, the clock excepted. That room is taken as the channel's area between the
+# halos over the SRAM height, filled with the smallest buffer that the flow may use.
+set halo [expr {round($macro_halo * $dbu)}]
+
+# Find the smallest buffer that the flow may use
+set buffer_area 0
+set buffer_name "no buffer"
+foreach cell [get_lib_cells */*] {
+  set name [get_property $cell name]
+  set master [[ord::get_db] findMaster $name]
+  set usable [expr {$master ne "NULL" && [get_property $cell is_buffer]}]
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $name]} {
+      set usable 0
+    }
+  }
+  if {!$usable} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {$buffer_area == 0 || $area < $buffer_area} {
+    set buffer_area $area
+    set buffer_name $name
+  }
+}
+
+# Count the inputs of an SRAM that take hold buffers, which are all but the clock
+proc timed_inputs {master} {
+  set clocks {}
+  foreach cell [get_lib_cells -quiet */[$master getName]] {
+    foreach pin [get_lib_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clocks [get_property $pin name]
+      }
+    }
+  }
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni $clocks} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Measure each channel
+set channel_errors {}
+set widths {}
+foreach pair $pairs {
+  lassign $pair group left right
+  set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+  set needed [expr {round($group_channel($group) * $dbu)}]
+  set height [[$left getBBox] getDY]
+  set inputs [expr {[timed_inputs [$left getMaster]] + [timed_inputs [$right getMaster]]}]
+  set least [expr {2 * $halo + int(ceil(5.0 * $inputs * $buffer_area / $height))}]
+  lappend widths "[microns $gap] (least [microns $least])"
+  if {$gap != $needed} {
+    lappend channel_errors "[$left getName] and [$right getName] leave [microns $gap] um, flow setting\
+      $group_channel($group)"
+  }
+  if {$buffer_area == 0 || $gap < $least} {
+    lappend channel_errors "[$left getName] and [$right getName] leave [microns $gap] um, but five buffers on each\
+      of $inputs inputs need [microns $least]"
+  }
+}
+set detail "[llength $pairs] channels"
+if {[llength $widths] > 0} {
+  append detail " of [join $widths {, }] um"
+}
+result channels [expr {[llength $pairs] == 3 && $buffer_area > 0 && [llength $channel_errors] == 0}] \
+  "$detail, least widths for five $buffer_name per SRAM input"
+list_first $channel_errors
+
+# Check the keep-outs
+# Every SRAM has a hard blockage of exactly its halo, every channel a soft one from halo to halo over the height of
+# its west SRAM, no other blockage exists, and no cell sits in a halo. The blockages do not move after the
+# floorplan, so this holds on the routed database too.
+set keepout_errors {}
+set wanted {}
+set wanted_names {}
 set halo_boxes {}
 foreach inst $macros {
   set box [$inst getBBox]
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {![$blockage isSoft] && [$area xMin] <= [$box xMin] - $halo && [$area yMin] <= [$box yMin] - $halo
-        && [$area xMax] >= [$box xMax] + $halo && [$area yMax] >= [$box yMax] + $halo} {
-      set covered 1
-    }
-  }
-  if {!$covered} {
-    lappend keepout_errors "[$inst getName] has no blockage over its $macro_halo um halo"
-  }
-  lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  set halo_box [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend wanted [list hard $inst $halo_box]
+  lappend wanted_names "halo of [$inst getName]"
+  lappend halo_boxes [list [$inst getName] {*}$halo_box]
+}
+foreach pair $pairs {
+  lassign $pair group left right
+  set channel_box [list [expr {[[$left getBBox] xMax] + $halo}] [[$left getBBox] yMin] \
+    [expr {[[$right getBBox] xMin] - $halo}] [[$left getBBox] yMax]]
+  lappend wanted [list soft NULL $channel_box]
+  lappend wanted_names "channel between [$left getName] and [$right getName]"
+}
+set soft 0
+set hard 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  set kind [expr {[$blockage isSoft] ? "soft" : "hard"}]
+  incr $kind
+  set index [lsearch -exact $wanted [list $kind [$blockage getInstance] \
+    [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]]]
+  if {$index >= 0} {
+    set wanted [lreplace $wanted $index $index]
+    set wanted_names [lreplace $wanted_names $index $index]
+  } else {
+    lappend keepout_errors "$kind blockage from [microns [$area xMin]] [microns [$area yMin]] to\
+      [microns [$area xMax]] [microns [$area yMax]] is neither an SRAM halo nor a channel"
+  }
+}
+foreach missing $wanted name $wanted_names {
+  lassign $missing kind inst box
+  lappend keepout_errors "no $kind blockage over the $name, from [microns [lindex $box 0]] [microns [lindex $box 1]]\
+    to [microns [lindex $box 2]] [microns [lindex $box 3]]"
 }
 set intruders 0
 foreach cell [$block getInsts] {
@@ -214,11 +392,9 @@ foreach cell [$block getInsts] {
     }
   }
 }
-result keep-outs [expr {[llength $keepout_errors] == 0 && $soft == 3}] \
-  "$macro_halo um halos on [llength $macros] macros, $soft soft channel blockages, $intruders cells in halos"
-foreach message $keepout_errors {
-  puts "      $message"
-}
+result keep-outs [expr {[llength $keepout_errors] == 0 && $hard == 6 && $soft == 3}] \
+  "$hard hard and $soft soft blockages for 6 halos of $macro_halo um and 3 channels, $intruders cells in halos"
+list_first $keepout_errors
 
 # Check the routing layers
 # Signals and clocks must stay on M1 to M7. M8 and M9 carry only the supplies. A via counts on its top layer.

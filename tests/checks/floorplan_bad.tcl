@@ -26,7 +26,7 @@ proc shift {inst dx dy} {
   $inst setPlacementStatus $status
 }
 
-# Move a macro with its halo blockage and the cells that the new halo covers
+# Move a macro with its halo blockage, the soft blockages of the channels and the cells that the new halo covers
 proc move_macro {inst dx dy} {
   foreach blockage [$::block getBlockages] {
     if {[$blockage getInstance] eq $inst && ![$blockage isSoft]} {
@@ -50,7 +50,63 @@ proc move_macro {inst dx dy} {
       incr pushed
     }
   }
+  fit_channel_blockages
   puts "bad: [$inst getName] moved by $dx $dy with $pushed cells at its halo"
+}
+
+# Fit a soft blockage to every channel again, from halo to halo over the height of its west SRAM
+proc fit_channel_blockages {} {
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set halo [expr {round($::macro_halo * $::dbu)}]
+  foreach left $macros {
+    foreach right $macros {
+      set left_box [$left getBBox]
+      set right_box [$right getBBox]
+      set gap [expr {[$right_box xMin] - [$left_box xMax]}]
+      if {[$left getOrient] eq "MY" && [$right getOrient] eq "R0" && [$left getMaster] eq [$right getMaster]
+          && $gap > 0 && $gap <= 20 * $::dbu} {
+        set blockage [odb::dbBlockage_create $::block [expr {[$left_box xMax] + $halo}] [$left_box yMin] \
+          [expr {[$right_box xMin] - $halo}] [$left_box yMax]]
+        $blockage setSoft
+      }
+    }
+  }
+}
+
+# Replace a blockage by one with the given corners
+proc reshape_blockage {blockage x_min y_min x_max y_max} {
+  set soft [$blockage isSoft]
+  set inst [$blockage getInstance]
+  odb::dbBlockage_destroy $blockage
+  if {$inst eq "NULL"} {
+    set blockage [odb::dbBlockage_create $::block $x_min $y_min $x_max $y_max]
+  } else {
+    set blockage [odb::dbBlockage_create $::block $x_min $y_min $x_max $y_max $inst]
+  }
+  if {$soft} {
+    $blockage setSoft
+  }
+  puts "bad: [expr {$soft ? "soft" : "hard"}] blockage now from $x_min $y_min to $x_max $y_max"
+}
+
+# Find the soft blockage that starts at an x
+proc find_soft_blockage {x_min} {
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft] && [[$blockage getBBox] xMin] == $x_min} {
+      return $blockage
+    }
+  }
+  error "No soft blockage starts at $x_min in $::source_db."
 }
 
 if {$mode eq "slvt"} {
@@ -120,12 +176,57 @@ if {$mode eq "slvt"} {
   set inst [find_macro *u_grid_ram0*]
   move_macro $inst 0 [$site getHeight]
   puts "bad: [$inst getName] top edge at [[$inst getBBox] yMax], core edge at [[$block getCoreArea] yMax]"
+} elseif {$mode eq "sram_x"} {
+  # Move the second line memory pair east by one site, which leaves its channel as it is
+  move_macro [find_macro *u_line_ram2*] [$site getWidth] 0
+  move_macro [find_macro *u_line_ram3*] [$site getWidth] 0
+} elseif {$mode eq "sram_grid"} {
+  # Lower one line memory by a quarter of the M4 track pitch
+  set tracks [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
+  move_macro [find_macro *u_line_ram3*] 0 [expr {([lindex $tracks 0] - [lindex $tracks 1]) / 4}]
 } elseif {$mode eq "channels"} {
-  # Narrow the first line memory channel to one site under its width
+  # Narrow the first line memory channel by one site on each side, about its centre line
   set left [find_macro *u_line_ram0*]
   set right [find_macro *u_line_ram1*]
-  set narrow [expr {round($line_channel * $dbu) - [$site getWidth]}]
-  move_macro $right [expr {[[$left getBBox] xMax] + $narrow - [[$right getBBox] xMin]}] 0
+  move_macro $left [$site getWidth] 0
+  move_macro $right [expr {-[$site getWidth]}] 0
+  puts "bad: [$left getName] and [$right getName] [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}] apart"
+} elseif {$mode eq "channel_room"} {
+  # Close the grid memory channel to twelve sites between the halos, below the room for five buffers per SRAM input
+  # The taps in the channel are removed and its other cells stacked in the strip that stays free, one to a row of
+  # their own orientation, because the halos would otherwise push them into each other.
+  set left [find_macro *u_grid_ram0*]
+  set right [find_macro *u_grid_ram1*]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set low_x [[$left getBBox] xMax]
+  set high_x [[$right getBBox] xMin]
+  set step [expr {($high_x - $low_x - 2 * $halo - 12 * [$site getWidth]) / 2}]
+  set core_bottom [[$block getCoreArea] yMin]
+  set top_row [expr {([[$left getBBox] yMax] - $core_bottom) / [$site getHeight] - 1}]
+  set free_row([expr {$top_row % 2}]) $top_row
+  set free_row([expr {($top_row - 1) % 2}]) [expr {$top_row - 1}]
+  set removed 0
+  set stacked 0
+  foreach cell [$block getInsts] {
+    set box [$cell getBBox]
+    if {[[$cell getMaster] isBlock] || [$box xMax] <= $low_x || [$box xMin] >= $high_x
+        || [$box yMax] <= [[$left getBBox] yMin] - $halo} {
+      continue
+    }
+    if {[[$cell getMaster] getType] eq "CORE_WELLTAP" || [string match ENDCAP* [[$cell getMaster] getType]]} {
+      odb::dbInst_destroy $cell
+      incr removed
+      continue
+    }
+    set parity [expr {(([$box yMin] - $core_bottom) / [$site getHeight]) % 2}]
+    set y [expr {$core_bottom + $free_row($parity) * [$site getHeight]}]
+    incr free_row($parity) -2
+    shift $cell [expr {$low_x + $step + $halo - [$box xMin]}] [expr {$y - [$box yMin]}]
+    incr stacked
+  }
+  puts "bad: $removed taps removed from the channel and $stacked cells stacked in its middle"
+  move_macro $left $step 0
+  move_macro $right [expr {-$step}] 0
   puts "bad: [$left getName] and [$right getName] [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}] apart"
 } elseif {$mode eq "halo_cell"} {
   # Move one logic cell into the halo under a grid SRAM
@@ -150,6 +251,22 @@ if {$mode eq "slvt"} {
   set box [$blockage getBBox]
   puts "bad: soft blockage from [$box xMin] [$box yMin] to [$box xMax] [$box yMax] removed"
   odb::dbBlockage_destroy $blockage
+} elseif {$mode eq "soft_moved"} {
+  # Move the grid memory channel's soft blockage east by one site
+  set box [[find_macro *u_grid_ram0*] getBBox]
+  set blockage [find_soft_blockage [expr {[$box xMax] + round($macro_halo * $dbu)}]]
+  set area [$blockage getBBox]
+  set step [$site getWidth]
+  reshape_blockage $blockage [expr {[$area xMin] + $step}] [$area yMin] [expr {[$area xMax] + $step}] [$area yMax]
+} elseif {$mode eq "halo_grown"} {
+  # Widen the halo blockage of one line memory by one site on its west side
+  set macro [find_macro *u_line_ram1*]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] eq $macro} {
+      set area [$blockage getBBox]
+      reshape_blockage $blockage [expr {[$area xMin] - [$site getWidth]}] [$area yMin] [$area xMax] [$area yMax]
+    }
+  }
 } elseif {$mode eq "halo_blockage"} {
   # Remove the halo blockage of one line memory
   set macro [find_macro *u_line_ram2*]
@@ -160,8 +277,8 @@ if {$mode eq "slvt"} {
   }
   puts "bad: halo blockage of [$macro getName] removed"
 } else {
-  error "MODE must be slvt, obstructions, layer, utilization, outline, pins, macros, channels, halo_cell,\
-    soft_blockage or halo_blockage."
+  error "MODE must be slvt, obstructions, layer, utilization, outline, pins, macros, sram_x, sram_grid, channels,\
+    channel_room, halo_cell, soft_blockage, soft_moved, halo_grown or halo_blockage."
 }
 
 write_copy floorplan_$mode
