@@ -154,18 +154,21 @@ $(BUILD)/final.gds: $(BUILD)/final.sha
 	klayout -zz -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # Hand-off views: GDS, abstract, netlist, SPEF, SDC of both modes and a max and a min Liberty view per corner
-# The slow session extracts the SPEF that the other sessions read.
-$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/final.gds flow/views.tcl flow/liberty_arcs.tcl $(SDC)
+# One session extracts the SPEF, and the sessions of the views then read it side by side under make -j.
+$(BUILD)/views/$(TOP).spef: $(BUILD)/final.gds flow/views.tcl
 	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	VIEW_CORNER=slow VIEW_MODE=extract $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_spef.log
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
 	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
 
-$(BUILD)/views/$(TOP)_ff.lib: $(BUILD)/views/$(TOP)_ss.lib
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/views/$(TOP).spef flow/views.tcl flow/liberty_arcs.tcl $(SDC)
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_ss.log 2>&1
 
-$(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP)_ss.lib $(SHIFT_SDC)
-	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
+$(BUILD)/views/$(TOP)_ff.lib: $(BUILD)/views/$(TOP).spef flow/views.tcl flow/liberty_arcs.tcl $(SDC)
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_ff.log 2>&1
+
+$(BUILD)/views/$(TOP)_shift.sdc: $(BUILD)/views/$(TOP).spef flow/views.tcl $(SHIFT_SDC)
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_shift.log 2>&1
 
 # Abstract from the final database
 $(BUILD)/views/$(TOP).lef: $(BUILD)/final.gds flow/abstract.tcl flow/setup.tcl

@@ -7,7 +7,7 @@ set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set views_dir $build_dir/views
 file mkdir $views_dir
 set corner_suffix [dict get {slow ss fast ff} $corner]
-if {$mode ni {func shift} || ($mode eq "shift" && $corner ne "slow")} {
+if {$mode ni {func shift extract} || ($mode ne "func" && $corner ne "slow")} {
   utl::error FLW 602 "No view is written for mode $mode at the $corner corner."
 }
 
@@ -15,17 +15,19 @@ if {$mode ni {func shift} || ($mode eq "shift" && $corner ne "slow")} {
 # With both corners loaded, the fast view took the slow corner's clock-to-output delays, which would hide hold
 # misses at the top level. Each corner is therefore written in a session of its own.
 read_db $build_dir/final.odb
-suppress_message STA 1212
-foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
-  read_liberty $lib
-}
 
 # Extract the routed wires once
+# The other sessions, which run side by side, read the one SPEF.
 set spef $views_dir/$top_name.spef
-if {$corner eq "slow" && $mode eq "func"} {
+if {$mode eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
+  exit
+}
+suppress_message STA 1212
+foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
+  read_liberty $lib
 }
 read_spef $spef
 
@@ -36,7 +38,7 @@ read_spef $spef
 # for the hand-off constraints only.
 set ::clock_tree_built 1
 set mode_sdc [file normalize [file dirname [info script]]/../constraints/$mode.sdc]
-set view_sdc $views_dir/view_constraints_$mode.sdc
+set view_sdc $views_dir/view_constraints_${mode}_$corner_suffix.sdc
 set source [open $mode_sdc]
 set lines [split [read $source] \n]
 close $source

@@ -14,6 +14,7 @@ set liberty(max) [expr {[info exists ::env(LIBERTY)] ? $::env(LIBERTY) : "$views
 set liberty(min) [expr {[info exists ::env(LIBERTY_MIN)] ? $::env(LIBERTY_MIN) : \
   "$views_dir/${top_name}_${suffix}_min.lib"}]
 set load 10.0
+set input_slew 25.0
 set tolerance 2.0
 set failures 0
 set compared 0
@@ -117,7 +118,17 @@ foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
 read_spef $views_dir/$top_name.spef
 set_load $load [all_outputs]
 set ::clock_tree_built 1
-read_constraints $views_dir/view_constraints_func.sdc
+read_constraints $views_dir/view_constraints_func_$suffix.sdc
+
+# Drive the data inputs with a transition between two points of the views' input tables
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports && [get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition $input_slew $data_inputs
 
 # Take out the uncertainty and the derates
 # The views carry neither, because the top level applies its own to the clocks at the block's ports and to the
@@ -133,7 +144,6 @@ foreach from [all_clocks] {
 unset_timing_derate
 
 # Check that every port of the block has a pin in both views
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
@@ -184,7 +194,7 @@ proc expect_no_arc {port reason} {
 # Compare the inputs
 # Setup is one period less the latest arrival that the port may have, that is the worst path's arrival plus its
 # slack. Hold is the earliest arrival, the arrival less the hold slack. Both count from the edge of the port's own
-# clock at its port, which must also capture the path.
+# clock at its port, which must also capture the path, and are read from the views at the input transition.
 puts [format "liberty:       %-18s %-22s %9s %9s %8s  %s" port check block view difference view]
 set input_count 0
 foreach port [all_inputs] {
@@ -227,7 +237,7 @@ foreach port [all_inputs] {
         }
         foreach view_side {max min} {
           compare $name "$type $transition" $block $view_side [list [get_name $launch] $type] \
-            ${transition}_constraint 0
+            ${transition}_constraint $::input_slew
         }
       }
     }

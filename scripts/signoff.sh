@@ -38,12 +38,16 @@ openroad_script() {
 
 # Layout to GDS
 step build make final BUILD="$build"
-step views make views BUILD="$build"
+step views make -j 4 views BUILD="$build"
 
 # Sign-off, every check
 step signoff signoff_pass ${SIGNOFF_ARGS:-}
 
 # Own checks on the same layout
+# The checks of the timing views run in the background beside the others.
+step_background check-views make check-views BUILD="$build"
+step_background liberty-selftest env BUILD="$build" tests/checks/liberty_selftest.sh
+step_background rehearse-top scripts/rehearse_top.sh "$build/views" "$build/rehearsal"
 step loop-slack env DB="$build/final.odb" SPEF="$(spef SS)" CLOCK_TREE_BUILT=1 \
     openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step check-floorplan openroad_script BUILD="$build" PLACED_DB="$build/final.odb" \
@@ -52,9 +56,9 @@ step reserved-tracks openroad_script BUILD="$build" DB="$build/final.odb" script
 step clock-trees openroad_script BUILD="$build" DB="$build/final.odb" SPEF="$(spef SS)" scripts/check_clock_trees.tcl
 step abstract scripts/check_abstract.py "$build/final.def" "$build/views/loupe_awb.lef"
 step abstract-selftest env BUILD="$build" tests/checks/abstract_selftest.sh
-step check-views make check-views BUILD="$build"
-step liberty-selftest env BUILD="$build" tests/checks/liberty_selftest.sh
 step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chains_cts.txt"
 step xsim scripts/xsim.sh "$build/final.v"
+wait_background
+step rehearse-selftest tests/checks/rehearse_selftest.sh "$build/views" "$build/checks/rehearsal"
 
 finish

@@ -10,7 +10,9 @@ liberty=$BUILD/views/loupe_awb_$([ "$VIEW_CORNER" = slow ] && echo ss || echo ff
 liberty_min=${liberty%.lib}_min.lib
 work=${CHECK_WORK:-build/checks}
 mkdir -p "$work"
-for file in "$liberty" "$liberty_min" "$BUILD/final.odb" "$BUILD/views/loupe_awb.spef" "$BUILD/views/view_constraints_func.sdc"; do
+suffix=$([ "$VIEW_CORNER" = slow ] && echo ss || echo ff)
+for file in "$liberty" "$liberty_min" "$BUILD/final.odb" "$BUILD/views/loupe_awb.spef" \
+    "$BUILD/views/view_constraints_func_$suffix.sdc"; do
     [ -f "$file" ] || { echo "selftest: missing $file"; exit 1; }
 done
 failed=0
