@@ -42,11 +42,17 @@ proc move_macro {inst dx dy} {
   set high_y [expr {[$box yMax] + $halo}]
   odb::dbBlockage_create $::block $low_x $low_y $high_x $high_y $inst
   set pushed 0
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
   foreach cell [$::block getInsts] {
     set cell_box [$cell getBBox]
     if {![[$cell getMaster] isBlock] && [$cell_box xMin] < $high_x && $low_x < [$cell_box xMax]
         && [$cell_box yMin] < $high_y && $low_y < [$cell_box yMax]} {
-      shift $cell $dx $dy
+      # Push the cell out of the halo on its own side, since the cells that the halo covers depend on the placement
+      if {[$cell_box xMin] + [$cell_box xMax] < 2 * $center} {
+        shift $cell [expr {$low_x - [$cell_box xMax]}] 0
+      } else {
+        shift $cell [expr {$high_x - [$cell_box xMin]}] 0
+      }
       incr pushed
     }
   }
@@ -205,8 +211,12 @@ if {$mode eq "slvt"} {
   set top_row [expr {([[$left getBBox] yMax] - $core_bottom) / [$site getHeight] - 1}]
   set free_row([expr {$top_row % 2}]) $top_row
   set free_row([expr {($top_row - 1) % 2}]) [expr {$top_row - 1}]
+  set bottom_row [expr {([[$left getBBox] yMin] - $halo - $core_bottom) / [$site getHeight] - 2}]
+  set low_row([expr {$bottom_row % 2}]) $bottom_row
+  set low_row([expr {($bottom_row - 1) % 2}]) [expr {$bottom_row - 1}]
   set removed 0
   set stacked 0
+  set lowered 0
   foreach cell [$block getInsts] {
     set box [$cell getBBox]
     if {[[$cell getMaster] isBlock] || [$box xMax] <= $low_x || [$box xMin] >= $high_x
@@ -219,12 +229,21 @@ if {$mode eq "slvt"} {
       continue
     }
     set parity [expr {(([$box yMin] - $core_bottom) / [$site getHeight]) % 2}]
+
+    # Take a cell wider than the free strip below the halos instead, since it would reach into one
+    if {[$box getDX] > 12 * [$site getWidth]} {
+      set y [expr {$core_bottom + $low_row($parity) * [$site getHeight]}]
+      incr low_row($parity) -2
+      shift $cell 0 [expr {$y - [$box yMin]}]
+      incr lowered
+      continue
+    }
     set y [expr {$core_bottom + $free_row($parity) * [$site getHeight]}]
     incr free_row($parity) -2
     shift $cell [expr {$low_x + $step + $halo - [$box xMin]}] [expr {$y - [$box yMin]}]
     incr stacked
   }
-  puts "bad: $removed taps removed from the channel and $stacked cells stacked in its middle"
+  puts "bad: $removed taps removed from the channel, $stacked cells stacked in its middle and $lowered below it"
   move_macro $left $step 0
   move_macro $right [expr {-$step}] 0
   puts "bad: [$left getName] and [$right getName] [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}] apart"
