@@ -11,8 +11,9 @@ section Floorplan.
 
 Unless stated otherwise, figures in this guide come from the rebuild of the
 sign-off run of commit 181eb0a, with the flow of commits 412da7c and e548d59.
-The Liberty comparison figures come from the views of earlier builds, as
-stated there.
+That build's views were of the kind described in the release notes for 1.0.
+The views described here are those of the flow on main, and their figures
+come from the release 1.1 build before its ECO, as stated in each section.
 
 Views
 -----
@@ -29,32 +30,66 @@ File                         Corner             Mode    Contents
 ``loupe_awb.spef``           one extraction     --      parasitics of the routed wires
 ``loupe_awb_func.sdc``       SS references      func    resolved constraints of the views
 ``loupe_awb_shift.sdc``      SS references      shift   resolved constraints of scan shift
-``loupe_awb_ss.lib``         SS, 0.63 V, 100 C  func    timing view
-``loupe_awb_ff.lib``         FF, 0.77 V, 0 C    func    timing view
+``loupe_awb_ss.lib``         SS, 0.63 V, 100 C  func    timing view for setup (longest paths)
+``loupe_awb_ss_min.lib``     SS, 0.63 V, 100 C  func    timing view for hold (shortest paths)
+``loupe_awb_ff.lib``         FF, 0.77 V, 0 C    func    timing view for setup (longest paths)
+``loupe_awb_ff_min.lib``     FF, 0.77 V, 0 C    func    timing view for hold (shortest paths)
 ===========================  =================  ======  ==========================================
 
-The SPEF comes from one extraction with the kit's rule file, and both
-Liberty views are timed on it. Each Liberty view is written in a session that
-loads its own corner only, because with both corners loaded the fast view
-took the slow corner's clock-to-output delays. Both Liberty views are of the
-functional mode. Scan shift has no Liberty view. Time it with the netlist,
-the SPEF and ``loupe_awb_shift.sdc``.
+Each corner has a pair of Liberty views with the same pins and arcs. The max
+view's clock-to-output arcs hold the block's longest path to each output, and
+the min view's its shortest, which can be several hundred picoseconds
+shorter. Read both, so that the timer takes the max view for setup and the
+min view for hold. In OpenSTA, time each corner in a session of its own:
+
+.. code-block:: tcl
+
+   read_liberty -max loupe_awb_ss.lib
+   read_liberty -min loupe_awb_ss_min.lib
+
+With only the max view read, hold at the block's outputs comes out far too
+optimistic. The min view's library is named ``loupe_awb_ss_min``, so that
+the reader keeps both libraries.
+
+Each output arc is a table over the total capacitance on the output, which
+starts at the block's own wire on the port, given as the pin's capacitance,
+and runs from there to 64 fF more. The arcs and the output transitions were
+measured on the block at each point, with the wire inside the block up to
+the port included. Each input has a setup and a hold arc to its clock,
+measured as a table over the transition at the pin from 0 to 120 ps. Each
+input pin gives the capacitance range of its net, the wire and the kit
+cells' pin ranges, so that the timer takes the low end for the shortest
+paths.
+
+The arcs leave out the following, which the top level must cover:
+
+- on-chip variation derates and clock uncertainty (see Timing with the
+  Liberty views)
+- the transition at the clock ports, since every arc was measured with an
+  ideal edge at the block's clock pins
+- the SRAMs' corners, since the SRAMs have one timing model, the kit's
+  typical view, which both corners use with a derate of 10% each way, so
+  every figure that passes through an SRAM is an estimate
+
+The SPEF comes from one extraction with the kit's rule file, and each
+Liberty view is written in a session that loads its own corner only,
+because with both corners loaded the fast view took the slow corner's
+clock-to-output delays. The views start from ``write_timing_model``, whose
+pins and arcs they keep. Its one arc per output came from the longest path,
+and its input arcs of ``rst_n``, ``axi_rst_n`` and ``scan_in``, which
+``set_max_delay -ignore_clock_latency`` bounds, held the capture clock's
+latency. Every table of the views is therefore measured again. Both views
+are of the functional mode. Scan shift has no Liberty view. Time it with the
+netlist, the SPEF and ``loupe_awb_shift.sdc``.
 
 The two SDC files are written by ``write_sdc`` after the block's constraints
 are read, so every budget appears as a number. The port budgets are given
 relative to the clock pin of the register whose clock arrival lies nearest
 the mean of its tree at SS, and that register is named in the file. The
-views are timed without a driving cell on the inputs, because the view would
-otherwise add the block's assumed driver to every input arc, and your own
-driver is timed at the top. The files therefore have no
-``set_driving_cell``. The Liberty views are also written without the 10 fF
-output load, because ``write_timing_model`` counted that load twice in every
-output arc, which made the arcs about 20 ps late at SS. The SDC files keep
-the load.
-
-The SRAMs have one timing model, the kit's typical view, which both corners
-use with a derate of 10% each way. Every figure in the views that passes
-through an SRAM is therefore an estimate.
+views are timed without a driving cell on the inputs and without the 10 fF
+output load, because ``write_timing_model`` added the driver to every input
+arc and counted the load twice in every output arc. The SDC files keep the
+load and have no ``set_driving_cell``.
 
 Placement
 ---------
@@ -233,11 +268,11 @@ signed off with derates of 5% early and late on cells and nets and 10% on
 the SRAMs, and with the uncertainties of the specification (setup 35 ps on
 ``clk`` and 70 ps on ``axi_clk``, hold 8 ps).
 
-A cell delay derate reaches the clock-to-output arcs of the view. It does
+A cell delay derate reaches the clock-to-output arcs of the views. It does
 not reach the setup and hold arcs of the inputs, because these are timing
-checks, and a check derate would make a negative setup time smaller. Add
-what the block's own derates add to these arcs to your margins at the
-inputs:
+checks. Add what the block's own derates add to these arcs to your margins
+at the inputs. On the build of commit 28f780d they added the following, and
+this was not measured again:
 
 ======================  ==============  ==============
 Input arcs, 14 of each  SS (ps)         FF (ps)
@@ -247,67 +282,110 @@ hold time grows by      23.2 to 29.3    14.1 to 16.9
 ======================  ==============  ==============
 
 Time the views with propagated clocks. With an ideal clock, OpenSTA takes
-the block's clock tree delay out of each clock-to-output arc, 368.4 ps from
-the latest and 118.5 ps from the earliest arrival at SS, so the earliest
-arrival comes out later than the latest.
+the block's clock tree delay, which the views give as clock tree path arcs
+on the clock pins, out of each clock-to-output arc.
 
-Each output has one arc from its clock, which holds the block's longest
-path to the port, often the reset branch of the output gates. A timer takes
-that arc for the shortest path as well, and the shortest path is up to
-396 ps shorter at SS. The views therefore cannot time hold at the block's
-outputs. Time hold there with the block's netlist and SPEF in place of the
-view. Read ``loupe_awb.v`` with the kit's libraries of the corner, read
-``loupe_awb.spef`` onto the block instance (``read_spef -path`` with the
-instance name in OpenSTA), and time the top level with propagated clocks.
+To time the block flat instead, read ``loupe_awb.v`` with the kit's
+libraries of the corner and read ``loupe_awb.spef`` onto each instance with
+``read_spef -path``. That command leaves out every net that reaches a port
+of the block, the clock nets included, so annotate those nets at the top
+level as well, for example by writing each port net of the block's SPEF
+onto the top-level net that it joins, as ``scripts/rehearse_top.py`` does.
+Without them the flat timing of the rehearsal below was up to 47 ps off.
 
 Liberty views against the block
 -------------------------------
 
-``scripts/check_liberty.tcl`` compares a Liberty view with the block's own
-timing at the view's corner, with the netlist, the SPEF and the view
-constraints of the functional mode. It first checks that each of the 241
-ports has a pin in the view. For seven inputs (``pix_in_valid``,
-``pix_in_r[0]``, ``pix_in_sof``, ``pix_out_ready``, ``s_axi_awvalid``,
-``s_axi_wdata[0]``, ``s_axi_bready``) it turns the worst path of each edge
-into a setup and a hold time at the port. For six outputs (``pix_in_ready``,
-``pix_out_valid``, ``pix_out_r[0]``, ``s_axi_awready``, ``s_axi_rdata[0]``,
-``s_axi_bvalid``) it takes the latest and the earliest arrival at the port
-into 10 fF. It reads the view's arc at 10 fF plus the pin's own
-capacitance, as a timer does. The block's figures are taken without clock
-uncertainty and without derates, which the view does not carry, and the
-check also prints what the derates add. A difference of more than 2 ps
-fails. ``make check-views`` runs the check at both corners.
+``scripts/check_liberty.tcl`` compares the views of one corner with the
+block's own timing at that corner, with the netlist, the SPEF, propagated
+clocks and the view constraints of the functional mode. It checks that every
+port has a pin of the same direction in both views. For every input it turns
+the worst path of each edge into a setup and a hold time at the port, with
+a transition of 25 ps at the pin, and compares them with the arcs of both
+views. For every output it takes the latest and the earliest arrival of each
+edge at the port into 10 fF, and compares the latest with the max view and
+the earliest with the min view, read at 10 fF plus the pin's own
+capacitance as a timer does. A port that the block does not time must have
+no arc. The block's figures are taken without clock uncertainty and without
+derates, which the views do not carry, and a difference of more than 2 ps
+fails. ``make check-views`` runs the check at both corners, and ``make
+signoff`` runs it.
 
-The figures below are the view's less the block's for the build of commit
-28f780d, so a negative figure means the view is optimistic. Before, the
-check compared the views with the derated block and read the output arcs at
-10 fF alone, and the views counted the output load twice.
+The views of the final database of a build have not been checked yet. On
+the detailed-routed database of the release 1.1 build, before its ECO, with
+the SPEF extracted and the views written as ``make views`` does, the views
+pass at both corners with all 1,176 comparisons within 0.16 ps:
 
-=============================  ==============  ===============  ==============  ===============
-Comparison                     SS before (ps)  SS now (ps)      FF before (ps)  FF now (ps)
-=============================  ==============  ===============  ==============  ===============
-input setup time, 14 arcs      -21.2 to -30.2  0.00             -12.4 to -17.5  0.00
-input hold time, 14 arcs       -23.2 to -29.3  0.00             -14.1 to -16.9  0.00
-longest output path, 12 arcs   -1.7 to -28.5   -0.5 to -4.2     -4.2 to -20.8   -0.6 to -4.7
-shortest output path, 12 arcs  not compared    +24.3 to +396.4  not compared    +12.8 to +354.5
-=============================  ==============  ===============  ==============  ===============
+=====================================  ======  ============  ============
+Comparison                             Count   SS, worst     FF, worst
+=====================================  ======  ============  ============
+input setup time, both views           492     0.15 ps       0.15 ps
+input hold time, both views            388     0.10 ps       0.11 ps
+longest output path, max view          148     0.16 ps       0.04 ps
+shortest output path, min view         148     0.16 ps       0.04 ps
+=====================================  ======  ============  ============
 
-Both views still fail the check, with 14 misses each. The input arcs match
-the block exactly. Ten of the twelve longest output arcs lie within 1.1 ps
-of the block, and those of ``pix_in_ready`` are 3.5 to 4.7 ps early. That
-port's wire inside the block carries 5.7 fF, and the view leaves out the
-wire's own delay into your load, so add 5 ps to the clock-to-output arcs of
-``pix_in_ready``. All twelve shortest-path comparisons fail, because the
-view has no arc for the shortest path.
+There the shortest path to an output is 27 to 464 ps shorter than the
+longest at SS, and 15 to 299 ps at FF.
 
-On the views of the closure build (flow of commit 31299df) the check gives
-the same picture at both corners: 14 misses each, the twelve shortest-path
-comparisons and the longest arcs of ``pix_in_ready``, 3.8 to 4.5 ps early at
-SS and 4.8 to 5.1 ps at FF. Every input arc matches the block.
+On the views of release 1.0 the check, then limited to 13 ports, found the
+shortest output paths up to 396 ps shorter than the one arc, and the longest
+arcs of ``pix_in_ready`` 4 to 5 ps early.
 
 ``tests/checks/liberty_selftest.sh`` shows that the check finds a bad view.
-It checks the built SS view, then a copy with the ``pix_out_r[0]`` arc 1%
-longer, the ``s_axi_wdata[0]`` hold time 2% longer, the setup arcs of
-``pix_in_valid`` and the pin ``pix_in_eol`` removed, and then a missing
-file. Each break must add exactly its own misses to those of the built
-view, and the built view must match every input arc and have every pin.
+It checks the built SS views, then a pair of copies with the shortest-path
+arc of ``pix_out_g[3]`` 2% shorter, the longest-path arc of
+``pix_out_r[0]`` 1% longer, the ``s_axi_wdata[0]`` hold arc 3 ps longer, the
+setup arcs of ``pix_in_valid`` and the pin ``pix_in_eol`` removed, and then
+a missing min view. The built views must pass, the broken ones must fail
+with exactly their own misses, and the missing view must fail.
+
+Top-level rehearsal
+-------------------
+
+``scripts/rehearse_top.sh`` times a small test top level in OpenSTA alone,
+as you would time the image signal processor. The top has two instances of
+the block, ``u_cam0`` and ``u_cam1``, with a register of the top
+(``DFFHQNx1_ASAP7_75t_L``) on every pixel and AXI port of each: 210
+registers launch the inputs and 162 capture the outputs. Both instances
+share the top's ``clk`` and ``axi_clk``, with propagated clocks, no
+uncertainty and no derates. The top is timed once with the views read as
+above and once flat, with ``loupe_awb.v`` and the SPEF on each instance and
+the port nets annotated, at SS and at FF, each in a session of its own. For
+every boundary register the worst setup and the worst hold slack of the two
+runs must agree within 2 ps, and a register with a path in one run only
+fails. ``make signoff`` runs it.
+
+On the same database the rehearsal passes at both corners: of the 372
+boundary registers, 342 agree within 2 ps and 30 have no path in either run,
+because they sit on 15 ports of each instance that the block leaves
+unconnected or constant (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
+``s_axi_wdata[31:28]``, ``s_axi_rdata[31]`` and ``[29:26]``,
+``s_axi_bresp[0]``, ``s_axi_rresp[0]``). The largest differences, the views'
+slack less the flat slack, were these:
+
+================  ==============  ==============  ==============  ==============
+Registers         SS setup        SS hold         FF setup        FF hold
+================  ==============  ==============  ==============  ==============
+pixel inputs      -0.93 ps        +0.56 ps        -0.62 ps        +0.53 ps
+pixel outputs     +0.02 ps        +0.33 ps        -0.22 ps        -0.04 ps
+AXI inputs        -0.71 ps        +0.27 ps        -0.48 ps        +0.33 ps
+AXI outputs       +0.06 ps        -0.17 ps        -0.11 ps        -0.08 ps
+================  ==============  ==============  ==============  ==============
+
+The extraction, the views and these checks took 13 minutes with the views
+of both corners side by side.
+
+On a stand-in with estimated wires, before the input arcs were tables over
+the pin's transition, the views were 9 ps optimistic for setup and 10 ps
+pessimistic for hold at the inputs at SS, since the top's flops drive the pins with 25 to 30 ps edges. Before the
+input pins gave capacitance ranges, input hold was still 3.5 ps optimistic,
+because the timer loaded the top's flop with the high end of the range on
+the shortest paths too. With the max view given as the min view, output hold
+differed by up to 462 ps at SS.
+
+``tests/checks/rehearse_selftest.sh`` gives each corner's max view as its
+min view too, which stands for a view with one arc per output, the longest,
+as in release 1.0. The
+rehearsal must then fail, with hold misses at the registers that capture the
+outputs and no setup miss there.

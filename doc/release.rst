@@ -1,6 +1,63 @@
 Loupe-AWB release notes
 =======================
 
+Release 1.1, in progress
+------------------------
+
+Release 1.1 is not declared. Its changes are on main, and its build from an
+empty folder on a clean checkout had not reached sign-off when this was
+written. Release 1.0 stays the signed-off release.
+
+Its build ran from an empty folder on a clean checkout of commit 4bf60b1
+with ``make signoff`` (``runs/10_release_1_1.rst``). Every stage through
+detailed routing finished, and detailed routing ended with 0 markers. On
+that routed database, before the ECO, the new views passed ``make
+check-views``'s check at both corners and the two-instance rehearsal agreed
+within 0.93 ps at every timed boundary register.
+
+What changed since 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The Liberty views are a max and a min view for each corner. The max view's
+  output arcs hold the longest paths and the min view's the shortest, so a
+  timer that reads both times hold at the block's outputs (integration
+  notes, section Views). Every table is measured on the block: the output
+  arcs and transitions over a load axis that starts at the port's wire, the
+  input arcs over the pin's transition, and the input pins' capacitance
+  ranges.
+- ``make check-views`` compares every port of the block with its own timing
+  at both corners and is a step of ``make signoff``, with the Liberty
+  self-test.
+- ``scripts/rehearse_top.sh`` times a test top level with two instances of
+  the block, with the views and flat, and is a step of ``make signoff``, with
+  its self-test.
+- The Makefile pins the thread counts (8 for every stage, 12 for detailed
+  routing), so that no variable of the caller's environment changes the
+  build.
+- The floorplan check checks each SRAM's x position, its pins on the M4
+  tracks, the exact channel widths and the place of every hard and soft
+  blockage, as the specification's floorplan now gives them.
+- The RTL, the constraints and the flow stages through the final database
+  are those of 1.0, except for comments in the ECO script. The build still
+  differs from 1.0's in detail from placement on (see the run record). Two
+  placements of the same scan database at 8 threads on this machine, in the
+  release build and in a CI run, gave 49,780 and 49,773 cells, so the flow
+  does not repeat exactly from placement on. The cause inside the placer
+  was not looked into.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+- The ECO, the final database, the views written from it, the sign-off run,
+  the own checks and the release run of the 1.1 build.
+- Three places where the router's checker and the project's analysis of the
+  GDS find a wire stub that breaks M4.S.5 or M5.S.5, on the routed database
+  before the ECO. They need a scripted repair on the routed database, and
+  the checker's run over the final database is still to be made.
+- Further DRC draws on the release database.
+- The views are measured with an ideal edge at the clock ports, and the
+  SRAMs' timing at SS and FF is an estimate from their typical model.
+
 Release 1.0
 -----------
 

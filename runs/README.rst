@@ -289,3 +289,14 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 53,357
      - 7,601 (cells only)
+   * - Release 1.1 build from an empty folder (``10_release_1_1.rst``)
+     - 4bf60b1
+     - 2
+     - detailed route, 3 h 57 min at 12 threads; ECO begun
+     - +5.8 at global routing
+     - --
+     - +10.0 at global routing
+     - 0
+     - 0 router markers (525 from the checker afterwards)
+     - 53,268 before the ECO (fillers and taps left out)
+     - --

@@ -19,6 +19,9 @@ is in [doc/release.rst](doc/release.rst).
 
 ## Status
 
+Release 1.0 is the signed-off release. Release 1.1 is in progress and not
+signed off (see below).
+
 The design is signed off. The rebuild ran from the power grid to GDS with
 the flow of commits 412da7c (through detailed routing) and e548d59 (ECO,
 final stages and views), and `make signoff` on commit 181eb0a ends
@@ -79,14 +82,65 @@ adds cells and reroutes only what it changed, and the hand-off views (`make
 views`) with a real abstract; the project's own checks, each shown to fail
 on a broken input; CI in about 20 minutes; sign-off; release 1.0.
 
-Open: no sign-off item. Known limits, none of which the sign-off command
-judges: the Liberty views have no minimum-delay output arcs and
-`pix_in_ready`'s arcs are 4 to 5 ps early, so `make check-views` fails on
-those comparisons by design (integration notes); the SRAM models are
-typical-only, so their timing at SS and FF and their power are estimates;
-the floorplan check's macro item does not check an SRAM's x position or
-grid, its channel item accepts any gap up to 20 um, and its keep-out item
-does not check where the soft blockages lie.
+Open: no sign-off item of release 1.0. Known limits of release 1.0, none
+of which the sign-off command judges: its Liberty views have no
+minimum-delay output arcs and `pix_in_ready`'s arcs are 4 to 5 ps early, so
+its `make check-views` failed on those comparisons (integration notes); the
+SRAM models are typical-only, so their timing at SS and FF and their power
+are estimates. The floorplan check of release 1.0 did not check an SRAM's x
+position or grid, accepted any channel up to 20 um and did not check where
+the soft blockages lie; the check on main now does.
+
+### Release 1.1, in progress
+
+Release 1.1 has its changes on main but is not declared: its build from an
+empty folder has not reached sign-off. The changes since 1.0 are these:
+
+- The Liberty views come as a max and a min view for each corner, so that a
+  top-level timer takes the longest paths for setup and the shortest for
+  hold. Every table is measured on the block: output arcs and transitions
+  over a load axis that starts at the port's wire, input arcs over the pin's
+  transition, and input capacitance ranges (integration notes, section
+  Views).
+- `make check-views` compares every port with the block's own timing at
+  both corners, and `scripts/rehearse_top.sh` times a test top with two
+  instances of the block once with the views and once flat. Both, with their
+  self-tests, are steps of `make signoff`.
+- The Makefile pins the thread counts (12 for detailed routing, 8 for the
+  rest), so that the environment cannot change the build.
+- The floorplan check checks each SRAM's x position and its pins on the M4
+  tracks, the exact channel widths and where every blockage lies, as the
+  specification's floorplan now gives them.
+
+The build of release 1.1 ran from an empty build folder on a clean checkout
+of commit 4bf60b1 (`make signoff`, [runs/10_release_1_1.rst](runs/10_release_1_1.rst)).
+Synthesis, placement, the clock trees and global routing took 39 minutes,
+and detailed routing 3 h 57 min at 12 threads, ending with 0 markers after
+eight passes. The ECO stage was still running when this was written. Its
+first round had added, resized or moved 56 cells and was routing 112 nets
+again. On the detailed-routed database, before the ECO, the views were
+written with the flow of commit 7ace169 as `make views` does and checked:
+`make check-views`'s check passed all 1,176 comparisons at SS and at FF
+within 0.16 ps, and the two-instance rehearsal agreed within 0.93 ps at all
+342 timed boundary registers at both corners. The final database, the sign-off
+run, the own checks on it, the release run and the further DRC draws are
+still to come. The build also differs in detail from that of 1.0 from
+placement on, with the same stage inputs and thread counts, and a CI run
+placed the same scan database differently again, so the flow does not
+repeat exactly from placement on.
+
+The router's own checker, run over the detailed-routed database before the
+ECO, found 525 markers where the router had reported none. By the project's
+analysis of the GDS around each one, 466 are not in the GDS in that form (a
+via pad and its wire merge into one polygon there) and 53 meet every spacing
+rule of the deck, but six at three places are real: a 9 to 11 nm stub of one
+net's wire beside another net's via pad, which the deck's M4.S.5 and M5.S.5
+flag. They are not repaired yet (run record, section Router markers).
+
+Open for release 1.1: the ECO, final database and sign-off of its build,
+`make signoff`'s own checks on it, the release run, the repair of the three
+places above by a scripted ECO, the checker's run over the final database,
+and further DRC draws.
 
 RTL freeze: the RTL is frozen with the content of commit cf6b642, and the
 outline with it: a die of 178.518 x 119.012 um (21,246 um2) with a core of
@@ -111,11 +165,15 @@ shown failing on a small design that `tests/checks/small_design.py` and
 `tests/checks/small_database.tcl` build in seconds. It has the block's ports,
 reset synchronizers, output clock gate and 24 chains, but no SRAMs. The
 floorplan check's utilization, outline, pin, macro, channel and keep-out
-items are shown failing on eight broken copies of the placed block
-(`tests/checks/floorplan_selftest.sh`). Each copy breaks one rule, and the
-check must pass the unbroken block, fail that item alone and exit 1. The four-state run is shown failing on broken
+items are shown failing on 13 broken copies of the placed block
+(`tests/checks/floorplan_selftest.sh`), among them an SRAM pair moved by one
+site, an SRAM off the M4 tracks, a narrowed channel and a moved soft
+blockage. Each copy breaks one rule, and the check must pass the unbroken
+block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed` and took 1,124 s at 4 threads on a clean checkout of commit 2265e62 (`.ci/run` with an empty home folder). The clock-tree
+failed`. On a clean checkout of commit 7ace169 with an empty home folder,
+`.ci/run` passed all 16 steps in 2,368 s, run at the lowest CPU priority
+beside a detailed route. The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
 and extracted layout.
 
@@ -125,10 +183,13 @@ The whole build and sign-off is
 
 which builds to GDS (`make final`), writes the hand-off views (`make
 views`), runs `signoff run signoff/loupe_awb.toml` with every check in both
-modes at every corner, and then the own checks on the same layout: loop slack with the extracted
-parasitics, floorplan and chains, reserved M7 tracks, clock trees, the
-abstract and its self-test, scan shift and the four-state run. It accepts only `SIGNOFF
-PASS`. `make check-selftest` runs every own check on a broken input.
+modes at every corner, and then the own checks on the same layout: loop
+slack with the extracted parasitics, floorplan and chains, reserved M7
+tracks, clock trees, the abstract and its self-test, scan shift, the
+four-state run, and, beside them in the background, `make check-views`, the
+Liberty self-test and the two-instance top-level rehearsal, then the
+rehearsal's self-test. It accepts only `SIGNOFF PASS`. `make check-selftest`
+runs every own check on a broken input.
 
 Flow stages, each with a database in `build/flow/`:
 
@@ -144,12 +205,16 @@ Flow stages, each with a database in `build/flow/`:
 | `make route` | `flow/route.tcl` | `8_1_droute.odb`, `8_route.odb` (filled) |
 | `make eco` | `flow/eco.tcl` | `9_eco.odb` |
 | `make final` | `flow/final.tcl`, `flow/gds.py`, `flow/route_image.py` | `final.odb`, `final.def`, `final.v`, `final.gds`, `route.png` |
-| `make views` | `flow/views.tcl`, `flow/abstract.tcl` | `views/`: GDS, abstract LEF, netlist, SPEF, SDC of both modes, `loupe_awb_ss.lib`, `loupe_awb_ff.lib`; `make check-views` compares the Liberty views with the block's own timing |
+| `make views` | `flow/views.tcl`, `flow/liberty_arcs.tcl`, `flow/abstract.tcl` | `views/`: GDS, abstract LEF, netlist, SPEF, SDC of both modes, `loupe_awb_ss.lib` and `loupe_awb_ss_min.lib`, `loupe_awb_ff.lib` and `loupe_awb_ff_min.lib`; `make check-views` compares the Liberty views with the block's own timing, and `scripts/rehearse_top.sh` times a two-instance test top with them |
 
-A run repeats exactly only at the same thread count, and the figures above
-come from the thread counts given under Status. Detailed routing took 1 h 45 min
-at 12 threads on this machine, and a whole build from an empty folder about
-three and a half hours. A stage reruns only when the content of its inputs
+The Makefile pins the thread counts: 12 for detailed routing and 8 for every
+other stage. They override the environment, and only `make THREADS=n` or
+`make ROUTE_THREADS=n` on the command line changes them. A run does not
+always repeat exactly even at the same thread count: placement of the same
+scan database at 8 threads gave 49,780 cells in the release build and
+49,773 in a CI run, and the build of release 1.1 differs in detail from that
+of 1.0 (`runs/10_release_1_1.rst`). The stage times of the release build are
+given under Status. A stage reruns only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
 `ECO_ROUNDS` (2 by default) sets the most repair rounds of the ECO that add
 cells and reroute; a round runs only while something is left to repair, and
