@@ -80,7 +80,8 @@ and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
 adds cells and reroutes only what it changed, and the hand-off views (`make
 views`) with a real abstract; the project's own checks, each shown to fail
-on a broken input; CI in about 20 minutes; sign-off; release 1.0.
+on a broken input; CI (16 steps, 2,368 s on commit 7ace169 at the lowest
+priority beside a detailed route); sign-off; release 1.0.
 
 Open: no sign-off item of release 1.0. Known limits of release 1.0, none
 of which the sign-off command judges: its Liberty views have no
