@@ -67,8 +67,11 @@ The ECO started on the routed database at 13:26 with the code of commit
     eco: round 1, 56 cells added, resized or moved, 112 nets to route again
     eco route: 112 nets spliced, 0 without wires, 0 router markers
     eco route: attempt 1 left 20 markers, routing 13 nets again
+    eco route: attempt 2 left 6 markers, routing 4 nets again
 
-The stage was still running when this record was written.
+Each scratch route of the held design took about 10 minutes here. The stage
+was in its third route attempt of the first round, one hour in, when this
+record was written, and no figure after the repair exists yet.
 
 Sign-off
 --------

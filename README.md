@@ -118,8 +118,9 @@ of commit 4bf60b1 (`make signoff`, [runs/10_release_1_1.rst](runs/10_release_1_1
 Synthesis, placement, the clock trees and global routing took 39 minutes,
 and detailed routing 3 h 57 min at 12 threads, ending with 0 markers after
 eight passes. The ECO stage was still running when this was written. Its
-first round had added, resized or moved 56 cells and was routing 112 nets
-again. On the detailed-routed database, before the ECO, the views were
+first round had added, resized or moved 56 cells and was in its third
+attempt at routing them without new checker markers (112 nets, then 13,
+then 4). On the detailed-routed database, before the ECO, the views were
 written with the flow of commit 7ace169 as `make views` does and checked:
 `make check-views`'s check passed all 1,176 comparisons at SS and at FF
 within 0.16 ps, and the two-instance rehearsal agreed within 0.93 ps at all
