@@ -48,8 +48,10 @@ What changed since 1.0
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
-- The ECO, the final database, the views written from it, the sign-off run,
-  the own checks and the release run of the 1.1 build.
+- The ECO of the 1.1 build stopped with FLW-0136: one corner-spacing marker
+  on M3 stayed through three reroutes. It needs a fix, and then the final
+  database, the views written from it, the sign-off run, the own checks and
+  the release run.
 - Three places where the router's checker and the project's analysis of the
   GDS find a wire stub that breaks M4.S.5 or M5.S.5, on the routed database
   before the ECO. They need a scripted repair on the routed database, and

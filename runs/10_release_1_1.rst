@@ -29,7 +29,7 @@ clock trees, shift      8             1 min 22 s
 global routing, func    8             12 min 59 s
 global routing, shift   8             2 min 25 s
 detailed routing        12            3 h 56 min 42 s
-ECO                     8             not finished when this was written
+ECO                     8             stopped after 65 min (FLW-0136)
 ======================  ============  ==========
 
 The build did not repeat 1.0's exactly, although the stage inputs and
@@ -69,9 +69,18 @@ The ECO started on the routed database at 13:26 with the code of commit
     eco route: attempt 1 left 20 markers, routing 13 nets again
     eco route: attempt 2 left 6 markers, routing 4 nets again
 
+    eco route: Corner Spacing on M3 between _04677_ _25695_ at 73.0260 24.9040 73.0440 24.9070
+    eco route: attempt 3 left 1 markers, routing 1 nets again
+    [ERROR FLW-0136] The changed nets keep markers after three routes.
+
 Each scratch route of the held design took about 10 minutes here. The stage
-was in its third route attempt of the first round, one hour in, when this
-record was written, and no figure after the repair exists yet.
+stopped at 14:31, after 65 minutes, and wrote no database. The one marker
+left is real by the project's analysis of the GDS of the ECO's check
+database: a router patch of ``_25695_`` on M3, (73.044, 24.893) to
+(73.062, 24.904), has its corner 18.2 nm from a VIA23 pad of ``_04677_``,
+where rule M3.S.6 asks for 20 nm corner to corner. The stage allows three
+reroutes of the nets that keep markers, and this one kept its marker through
+all three. No figure after the repair exists.
 
 Sign-off
 --------
@@ -167,8 +176,9 @@ yet.
 What was not done
 -----------------
 
-- The ECO, the final database, the views written from it, ``make
-  signoff``'s sign-off run and own checks, and the release run. The build
+- A fix for the ECO's stop (FLW-0136 on one corner-spacing marker that three
+  reroutes kept), then the ECO, the final database, the views written from
+  it, ``make signoff``'s sign-off run and own checks, and the release run. The build
   folder keeps every finished stage, and since each stage reruns only when
   the content of its inputs changes, ``make signoff`` in it resumes at the
   first unfinished stage.

@@ -292,7 +292,7 @@ each mode at every corner.
    * - Release 1.1 build from an empty folder (``10_release_1_1.rst``)
      - 4bf60b1
      - 2
-     - detailed route, 3 h 57 min at 12 threads; ECO begun
+     - detailed route, 3 h 57 min at 12 threads; ECO stopped (FLW-0136)
      - +5.8 at global routing
      - --
      - +10.0 at global routing

@@ -117,10 +117,11 @@ The build of release 1.1 ran from an empty build folder on a clean checkout
 of commit 4bf60b1 (`make signoff`, [runs/10_release_1_1.rst](runs/10_release_1_1.rst)).
 Synthesis, placement, the clock trees and global routing took 39 minutes,
 and detailed routing 3 h 57 min at 12 threads, ending with 0 markers after
-eight passes. The ECO stage was still running when this was written. Its
-first round had added, resized or moved 56 cells and was in its third
-attempt at routing them without new checker markers (112 nets, then 13,
-then 4). On the detailed-routed database, before the ECO, the views were
+eight passes. The ECO stage then failed after 65 minutes: its first round
+added, resized or moved 56 cells and routed 112, 13, 4 and 1 nets, and one
+corner-spacing marker on M3 (a router patch 18.2 nm from another net's via
+pad, where rule M3.S.6 asks for 20 nm) stayed through every reroute, so the
+stage stopped with FLW-0136 and wrote no database. On the detailed-routed database, before the ECO, the views were
 written with the flow of commit 7ace169 as `make views` does and checked:
 `make check-views`'s check passed all 1,176 comparisons at SS and at FF
 within 0.16 ps, and the two-instance rehearsal agreed within 0.93 ps at all
@@ -139,7 +140,8 @@ rule of the deck, but six at three places are real: a 9 to 11 nm stub of one
 net's wire beside another net's via pad, which the deck's M4.S.5 and M5.S.5
 flag. They are not repaired yet (run record, section Router markers).
 
-Open for release 1.1: the ECO, final database and sign-off of its build,
+Open for release 1.1: a fix for the ECO's stop, then the ECO, final
+database and sign-off of its build,
 `make signoff`'s own checks on it, the release run, the repair of the three
 places above by a scripted ECO, the checker's run over the final database,
 and further DRC draws.
