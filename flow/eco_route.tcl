@@ -398,17 +398,19 @@ proc splice_routed_wires {folder} {
 
 # Find the checker's markers along the wires of some nets
 # The router's own checker runs on the real database in the tiles of 15 um that the nets' wires cross, since one box
-# over the die took 11.7 GB. Returns the markers that name one of the nets, or every marker in those tiles with
-# any_net set, each as type, nets, layer and box.
-proc wire_markers {names folder {any_net 0}} {
+# over the die took 11.7 GB. Returns the markers that name one of the nets, or one of the nets of filter where it is
+# given, or every marker in those tiles with any_net set, each as type, nets, layer and box.
+proc wire_markers {names folder {any_net 0} {filter {}}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set tile [expr {15 * [$block getDbUnitsPerMicron]}]
   set margin [$block getDbUnitsPerMicron]
   set changed {}
   set tiles {}
-  foreach name $names {
+  foreach name [expr {[llength $filter] ? $filter : $names}] {
     dict set changed $name 1
+  }
+  foreach name $names {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} {
       continue
@@ -467,13 +469,16 @@ proc wire_markers {names folder {any_net 0}} {
 # The checker keeps the design that it first read for its later calls in the same session. A second check there saw
 # the touched nets' old wires, which showed as shorts against the new ones. Each check therefore reads a fresh copy of
 # the database.
-proc fresh_wire_markers {names any_net} {
+proc fresh_wire_markers {names any_net {filter {}}} {
   set folder $::build_dir/eco_route
   file mkdir $folder
   file delete $folder/markers.txt
   write_db $folder/check.odb
   set handle [open $folder/check_nets.txt w]
   puts $handle [join $names \n]
+  close $handle
+  set handle [open $folder/check_filter.txt w]
+  puts $handle [join $filter \n]
   close $handle
   set commands [string map [list DIR $::eco_route_flow_dir FOLDER $folder ANY $any_net] {
     source DIR/setup.tcl
@@ -483,7 +488,10 @@ proc fresh_wire_markers {names any_net} {
       set handle [open FOLDER/check_nets.txt]
       set names [split [string trim [read $handle]] \n]
       close $handle
-      set markers [wire_markers $names FOLDER ANY]
+      set handle [open FOLDER/check_filter.txt]
+      set filter [split [string trim [read $handle]] \n]
+      close $handle
+      set markers [wire_markers $names FOLDER ANY $filter]
       set handle [open FOLDER/markers.part w]
       puts $handle $markers
       close $handle
@@ -502,24 +510,31 @@ proc fresh_wire_markers {names any_net} {
 
 # Record the checker's markers along the touched nets before their wires go
 # On the routed database the checker already finds markers that the router left and sign-off does not report,
-# about one in each tile. Those that the new wires keep in place are not counted against them.
-proc record_markers_before {names} {
-  set ::eco_markers_before {}
+# about one in each tile. Those that the new wires keep in place are not counted against them. With append set, the
+# markers along further nets join the record, as when a held net is freed.
+proc record_markers_before {names {append 0}} {
+  if {!$append || ![info exists ::eco_markers_before]} {
+    set ::eco_markers_before {}
+  }
+  set count 0
   foreach marker [fresh_wire_markers $names 1] {
     lassign $marker type nets layer x1 y1 x2 y2
     dict set ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2] $nets
+    incr count
   }
-  puts "eco route: [dict size $::eco_markers_before] markers along the touched nets before the repair"
+  puts "eco route: $count markers along [llength $names] nets before their wires go,\
+    [dict size $::eco_markers_before] recorded in all"
 }
 
 # Check the changed nets' wires in the real database
 # The router does not check its corner spacing rule against special wiring, so a new wire can end too close to the
 # corner of a held one. A marker on a changed net is new unless the same marker, by type, layer and box, was there
-# before the repair.
-proc check_changed_wires {names folder} {
+# before the repair. Only the nets routed since the last check have new shapes, so only the tiles that their wires
+# cross are checked, for markers on any changed net.
+proc check_changed_wires {names folder routed} {
   set violations {}
   set kept 0
-  foreach marker [fresh_wire_markers $names 0] {
+  foreach marker [fresh_wire_markers $routed 0 $names] {
     lassign $marker type nets layer x1 y1 x2 y2
     if {[info exists ::eco_markers_before] && [dict exists $::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2]]} {
       incr kept
@@ -533,8 +548,11 @@ proc check_changed_wires {names folder} {
 }
 
 # Prepare the nets of the last markers for another route
-# Each marker's box, widened by 2 nm, becomes a keep-out on its layer, so that the new wire keeps its spacing from
-# the held corner. Returns the nets to route again.
+# Every signal net that a marker names is routed again, a held neighbour too, so that the router sees both wires as
+# its own and checks them against each other: in the 1.1 build, keep-outs alone moved a changed net's corner-spacing
+# marker to another held corner in each of three reroutes. Held nets freed so join eco_freed_nets, and the markers
+# along them are recorded first. Where a marker names a net that stays fixed, such as a supply, its box, widened by
+# 2 nm, becomes a keep-out on its layer instead. Returns the nets to route again.
 proc prepare_reroute {names violations keepouts_name} {
   upvar 1 $keepouts_name keepouts
   set block [ord::get_db_block]
@@ -544,15 +562,40 @@ proc prepare_reroute {names violations keepouts_name} {
     dict set changed $name 1
   }
   set reroute {}
+  set neighbours {}
   foreach violation $violations {
     lassign $violation type nets layer x1 y1 x2 y2
-    foreach net $nets {
-      if {[dict exists $changed $net]} {
-        dict set reroute $net 1
+    set fixed [expr {![llength $nets]}]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {[dict exists $changed $name]} {
+        dict set reroute $name 1
+      } elseif {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set reroute $name 1
+        dict set neighbours $name 1
+      } else {
+        set fixed 1
       }
     }
-    lappend keepouts [list $layer [expr {round($x1 * $units) - 2}] [expr {round($y1 * $units) - 2}] \
-      [expr {round($x2 * $units) + 2}] [expr {round($y2 * $units) + 2}]]
+    if {$fixed} {
+      lappend keepouts [list $layer [expr {round($x1 * $units) - 2}] [expr {round($y1 * $units) - 2}] \
+        [expr {round($x2 * $units) + 2}] [expr {round($y2 * $units) + 2}]]
+    }
+  }
+
+  # Record the markers along the freed neighbours, less the new ones just found
+  if {[dict size $neighbours]} {
+    record_markers_before [dict keys $neighbours] 1
+    foreach violation $violations {
+      lassign $violation type nets layer x1 y1 x2 y2
+      dict unset ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2]
+    }
+    foreach name [dict keys $neighbours] {
+      if {$name ni $::eco_touched_names && $name ni $::eco_freed_nets} {
+        lappend ::eco_freed_nets $name
+      }
+    }
+    puts "eco route: [dict size $neighbours] held neighbours freed: [dict keys $neighbours]"
   }
   foreach name [dict keys $reroute] {
     set wire [[$block findNet $name] getWire]
@@ -598,7 +641,8 @@ proc free_marked_nets {report} {
 # The detailed router on the routed database walks the whole die, reports violations between unchanged nets that
 # sign-off does not see, and moves their wires. The changed nets are therefore routed in a second OpenROAD session
 # that holds every other net as special wiring, and their new wires are copied back and checked. Nets with markers
-# are routed again around keep-outs, three times at most. Returns the router's markers.
+# are routed again with the nets that they meet, six times at most: in the 1.1 build the markers fell from 20 to 6 to
+# 1 over three reroutes. Returns the router's markers.
 proc route_changed_nets {names} {
   set ::eco_touched_names $names
   set folder $::build_dir/eco_route
@@ -613,10 +657,13 @@ proc route_changed_nets {names} {
     }
   }]
   set ::eco_freed_nets {}
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set attempts 6
+  set unchecked {}
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     write_route_scratch $route $folder $keepouts
     exec openroad -no_splash -threads $::env(THREADS) -exit << $commands >@ stdout 2>@ stderr
     set markers [splice_routed_wires $folder]
+    set unchecked [lsort -unique [concat $unchecked $route]]
     if {$markers > 0} {
       set route [free_marked_nets $folder/drc.rpt]
       set names [lsort -unique [concat $names $route]]
@@ -624,12 +671,14 @@ proc route_changed_nets {names} {
         [llength $::eco_freed_nets] held nets freed"
       continue
     }
-    set violations [check_changed_wires $names $folder]
+    set violations [check_changed_wires $names $folder $unchecked]
+    set unchecked {}
     if {![llength $violations]} {
       return 0
     }
     set route [prepare_reroute $names $violations keepouts]
+    set names [lsort -unique [concat $names $route]]
     puts "eco route: attempt $attempt left [llength $violations] markers, routing [llength $route] nets again"
   }
-  utl::error FLW 136 "The changed nets keep markers after three routes."
+  utl::error FLW 136 "The changed nets keep markers after $attempts routes."
 }
