@@ -47,7 +47,7 @@ export SYNTH_NETLIST := $(BUILD)/synth.v
 OPENROAD := openroad -no_splash -threads $(THREADS) -exit
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn scan place cts grt route eco final views check-floorplan clean FORCE
+.PHONY: synth floorplan pdn scan place cts grt route eco repair final views check-floorplan clean FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -58,6 +58,7 @@ cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/9_eco.odb
+repair: $(BUILD)/9_repair.odb
 final: $(BUILD)/final.gds $(BUILD)/route.png
 views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib $(BUILD)/views/$(TOP)_shift.sdc $(BUILD)/views/$(TOP).lef
 
@@ -145,8 +146,15 @@ $(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/eco_route.tcl 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha
 	$(call run_stage,9_eco,flow/eco.tcl)
 
+# Repair of the router's real markers: checker over the die, classification against the GDS, reroute
+$(BUILD)/9_repair.sha: $(BUILD)/9_eco.odb flow/repair.tcl flow/eco_route.tcl flow/gds.py scripts/router_markers.tcl scripts/router_markers.py scripts/compare_wires.py $(FLOW_COMMON) FORCE
+	$(call stamp,$^,)
+
+$(BUILD)/9_repair.odb: $(BUILD)/9_repair.sha
+	$(call run_stage,9_repair,flow/repair.tcl)
+
 # Final database, netlist, abstract and GDS
-$(BUILD)/final.sha: $(BUILD)/9_eco.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) FORCE
+$(BUILD)/final.sha: $(BUILD)/9_repair.odb flow/final.tcl flow/gds.py $(FLOW_COMMON) FORCE
 	$(call stamp,$^,)
 
 $(BUILD)/final.gds: $(BUILD)/final.sha

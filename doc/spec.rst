@@ -652,9 +652,17 @@ markers that the router left and sign-off does not report (354 in the 26
 tiles along the touched nets of the rebuild's first ECO round), so it also runs along the touched nets' old wires before they are
 removed, and a marker counts as new only where none of the same type, layer
 and box was there before. Each check reads a fresh copy of the database in
-a session of its own, because the checker keeps the design it first read. A
-net with a new marker is routed again around a keep-out on the marker, three
-times at most. The round then compares every
+a session of its own, because the checker keeps the design it first read.
+New markers are then classified against a GDS streamed from the block
+(``scripts/router_markers.py``, below), and only those that are real or
+unclear count. A net with such a marker is routed again around a keep-out
+on the marker, six times at most; in the 1.1 build the markers fell from 20
+to 6 to 1 over three reroutes, each at a new place. Routing the held net of
+each marker again with the changed one was tried and made things worse: the
+freed nets came back with more markers against other held nets than they
+had cleared. After the first route, each check covers only the tiles of the
+nets routed since the last check, since no other wire has changed. The
+round then compares every
 untouched net's wires with those before the round, and fails if one
 changed, places fill, and extracts again.
 
@@ -663,6 +671,24 @@ whole die (34 minutes a pass for 119 nets at 6 threads), reports about 470
 violations between untouched nets that sign-off does not see, and moves
 their wires. Read from the routed database instead of a DEF, the scratch
 session crashed at the end of detailed routing.
+
+Router-marker repair
+~~~~~~~~~~~~~~~~~~~~
+
+The repair stage (``flow/repair.tcl``) works on the ECO's database. It runs
+the router's own checker over the whole die in 30 um tiles
+(``scripts/router_markers.tcl``), streams the database to GDS as the final
+stage does, and classifies every marker against that GDS with the deck's
+rule values (``scripts/router_markers.py``): not in the GDS in that form,
+meeting the deck, real, or unclear. The nets of every real or unclear marker
+lose their wires and are routed again by the ECO's scratch route, which
+holds every other net, around a keep-out on each such marker, with the
+markers along those nets recorded first less the real and unclear ones, so
+that a real marker which the new wires keep counts as new. The stage then compares every untouched net's wires
+with those before, and fails if a marker names no signal net or an
+untouched net changed. The final stage reads its database. The same checker
+and classification run again over the final database as an own check of
+``make signoff`` (``scripts/check_markers.sh``).
 
 Verification
 ------------

@@ -510,29 +510,66 @@ proc fresh_wire_markers {names any_net {filter {}}} {
 
 # Record the checker's markers along the touched nets before their wires go
 # On the routed database the checker already finds markers that the router left and sign-off does not report,
-# about one in each tile. Those that the new wires keep in place are not counted against them. With append set, the
-# markers along further nets join the record, as when a held net is freed.
-proc record_markers_before {names {append 0}} {
-  if {!$append || ![info exists ::eco_markers_before]} {
-    set ::eco_markers_before {}
-  }
-  set count 0
+# about one in each tile. Those that the new wires keep in place are not counted against them.
+proc record_markers_before {names} {
+  set ::eco_markers_before {}
   foreach marker [fresh_wire_markers $names 1] {
     lassign $marker type nets layer x1 y1 x2 y2
     dict set ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2] $nets
-    incr count
   }
-  puts "eco route: $count markers along [llength $names] nets before their wires go,\
-    [dict size $::eco_markers_before] recorded in all"
+  puts "eco route: [dict size $::eco_markers_before] markers along the touched nets before the repair"
+}
+
+# Classify markers against a GDS of the block
+# The GDS is streamed from a DEF of the block as the final stage streams it, and scripts/router_markers.py gives each
+# marker a verdict from the shapes there and the deck's rule values: real, unclear, not in the GDS in that form, or
+# meeting the deck. Returns the verdicts in the markers' order. A classification that does not finish stops the run.
+proc classify_markers {markers folder} {
+  set report $folder/new_markers.rpt
+  set handle [open $report w]
+  foreach marker $markers {
+    lassign $marker type nets layer x1 y1 x2 y2
+    puts $handle "violation type: $type"
+    puts $handle "\tsrcs: [join [lmap net $nets {string cat net: $net}] { }]"
+    puts $handle "\tbbox = ($x1, $y1) - ($x2, $y2) on Layer $layer"
+  }
+  close $handle
+  write_def $folder/check.def
+  exec env GDS_DEF=$folder/check.def GDS_OUT=$folder/check.gds klayout -zz -r $::eco_route_flow_dir/gds.py \
+    >@ stdout 2>@ stderr
+  file delete $folder/new_markers.csv
+  catch {
+    exec python3 -B $::eco_route_flow_dir/../scripts/router_markers.py $report --gds $folder/check.gds \
+      --top $::top_name --csv $folder/new_markers.csv 2>@1
+  } classification
+  if {![regexp -line {^MARKERS (PASS|FAIL) \d+ markers: } $classification] || ![file exists $folder/new_markers.csv]} {
+    puts $classification
+    utl::error FLW 139 "The classification of the new markers did not finish."
+  }
+  package require csv
+  set handle [open $folder/new_markers.csv]
+  gets $handle
+  set verdicts {}
+  while {[gets $handle line] >= 0} {
+    lappend verdicts [lindex [csv::split $line] 9]
+  }
+  close $handle
+  if {[llength $verdicts] != [llength $markers]} {
+    utl::error FLW 148 "The classification gave [llength $verdicts] verdicts for [llength $markers] markers."
+  }
+  return $verdicts
 }
 
 # Check the changed nets' wires in the real database
 # The router does not check its corner spacing rule against special wiring, so a new wire can end too close to the
 # corner of a held one. A marker on a changed net is new unless the same marker, by type, layer and box, was there
 # before the repair. Only the nets routed since the last check have new shapes, so only the tiles that their wires
-# cross are checked, for markers on any changed net.
+# cross are checked, for markers on any changed net. New markers are then classified against a GDS of the block, and
+# only the real and unclear ones are returned. The others join the record of earlier markers: on the detailed-routed
+# database of the 1.1 build the router itself had left 31 corner-spacing markers, all meeting the deck, and the
+# changed nets gain such markers at a like rate.
 proc check_changed_wires {names folder routed} {
-  set violations {}
+  set new {}
   set kept 0
   foreach marker [fresh_wire_markers $routed 0 $names] {
     lassign $marker type nets layer x1 y1 x2 y2
@@ -540,62 +577,47 @@ proc check_changed_wires {names folder routed} {
       incr kept
       continue
     }
-    lappend violations $marker
-    puts "eco route: $type on $layer between $nets at $x1 $y1 $x2 $y2"
+    lappend new $marker
   }
-  puts "eco route: [llength $violations] new markers on changed nets, $kept markers that were there before"
+  set violations {}
+  if {[llength $new]} {
+    foreach marker $new verdict [classify_markers $new $folder] {
+      lassign $marker type nets layer x1 y1 x2 y2
+      puts "eco route: $type on $layer between $nets at $x1 $y1 $x2 $y2: $verdict"
+      if {$verdict in {real unclear}} {
+        lappend violations $marker
+      } else {
+        dict set ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2] $nets
+      }
+    }
+  }
+  puts "eco route: [llength $new] new markers on changed nets, [llength $violations] of them real or unclear,\
+    $kept markers that were there before"
   return $violations
 }
 
 # Prepare the nets of the last markers for another route
-# Every signal net that a marker names is routed again, a held neighbour too, so that the router sees both wires as
-# its own and checks them against each other: in the 1.1 build, keep-outs alone moved a changed net's corner-spacing
-# marker to another held corner in each of three reroutes. Held nets freed so join eco_freed_nets, and the markers
-# along them are recorded first. Where a marker names a net that stays fixed, such as a supply, its box, widened by
-# 2 nm, becomes a keep-out on its layer instead. Returns the nets to route again.
+# Each marker's box, widened by 2 nm, becomes a keep-out on its layer, so that the new wire keeps its spacing from
+# the held shape, and the changed nets that it names lose their wires. Held nets stay held: routing the held net of
+# each marker again with the changed one was tried on the repair of the 1.1 build, and the freed nets, whose whole
+# wires the router then laid anew, came back with more markers against other held nets than they had cleared (6
+# nets with 11 markers, then 15 nets with 19). Returns the nets to route again.
 proc prepare_reroute {names violations keepouts_name} {
   upvar 1 $keepouts_name keepouts
   set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
   set changed {}
   foreach name $names {
     dict set changed $name 1
   }
   set reroute {}
-  set neighbours {}
   foreach violation $violations {
     lassign $violation type nets layer x1 y1 x2 y2
-    set fixed [expr {![llength $nets]}]
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {[dict exists $changed $name]} {
-        dict set reroute $name 1
-      } elseif {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set reroute $name 1
-        dict set neighbours $name 1
-      } else {
-        set fixed 1
+    foreach net $nets {
+      if {[dict exists $changed $net]} {
+        dict set reroute $net 1
       }
     }
-    if {$fixed} {
-      lappend keepouts [list $layer [expr {round($x1 * $units) - 2}] [expr {round($y1 * $units) - 2}] \
-        [expr {round($x2 * $units) + 2}] [expr {round($y2 * $units) + 2}]]
-    }
-  }
-
-  # Record the markers along the freed neighbours, less the new ones just found
-  if {[dict size $neighbours]} {
-    record_markers_before [dict keys $neighbours] 1
-    foreach violation $violations {
-      lassign $violation type nets layer x1 y1 x2 y2
-      dict unset ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2]
-    }
-    foreach name [dict keys $neighbours] {
-      if {$name ni $::eco_touched_names && $name ni $::eco_freed_nets} {
-        lappend ::eco_freed_nets $name
-      }
-    }
-    puts "eco route: [dict size $neighbours] held neighbours freed: [dict keys $neighbours]"
+    lappend keepouts [marker_keepout $violation]
   }
   foreach name [dict keys $reroute] {
     set wire [[$block findNet $name] getWire]
@@ -604,6 +626,14 @@ proc prepare_reroute {names violations keepouts_name} {
     }
   }
   return [dict keys $reroute]
+}
+
+# A marker's box, widened by 2 nm, as a keep-out: layer and box in database units
+proc marker_keepout {marker} {
+  lassign $marker type nets layer x1 y1 x2 y2
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $layer [expr {round($x1 * $units) - 2}] [expr {round($y1 * $units) - 2}] \
+    [expr {round($x2 * $units) + 2}] [expr {round($y2 * $units) + 2}]]
 }
 
 # Free the nets of the router's last markers
@@ -641,13 +671,12 @@ proc free_marked_nets {report} {
 # The detailed router on the routed database walks the whole die, reports violations between unchanged nets that
 # sign-off does not see, and moves their wires. The changed nets are therefore routed in a second OpenROAD session
 # that holds every other net as special wiring, and their new wires are copied back and checked. Nets with markers
-# are routed again with the nets that they meet, six times at most: in the 1.1 build the markers fell from 20 to 6 to
-# 1 over three reroutes. Returns the router's markers.
-proc route_changed_nets {names} {
+# are routed again around keep-outs, six times at most: in the 1.1 build the markers fell from 20 to 6 to 1 over
+# three reroutes, each at a new place. Keep-outs may be given for the first route. Returns the router's markers.
+proc route_changed_nets {names {keepouts {}}} {
   set ::eco_touched_names $names
   set folder $::build_dir/eco_route
   set route $names
-  set keepouts {}
   set commands [string map [list DIR $::eco_route_flow_dir FOLDER $folder] {
     source DIR/setup.tcl
     source DIR/eco_route.tcl

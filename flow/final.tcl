@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-read_db $build_dir/9_eco.odb
+read_db $build_dir/9_repair.odb
 set block [ord::get_db_block]
 
 # Remove the reserved-track obstructions

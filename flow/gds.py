@@ -9,8 +9,9 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 build = os.environ["BUILD"]
 top = os.environ["TOP"]
-in_def = os.path.join(build, "final.def")
-out_gds = os.path.join(build, "final.gds")
+# The final stage's files, unless GDS_DEF and GDS_OUT name others, as for the repair stage's check
+in_def = os.environ.get("GDS_DEF", os.path.join(build, "final.def"))
+out_gds = os.environ.get("GDS_OUT", os.path.join(build, "final.gds"))
 
 # Read the DEF with the kit's LEFs by absolute path
 # The technology file names its LEF relative to the DEF's folder, which would drop every via without an error.

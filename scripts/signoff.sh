@@ -44,10 +44,12 @@ step views make -j 4 views BUILD="$build"
 step signoff signoff_pass ${SIGNOFF_ARGS:-}
 
 # Own checks on the same layout
-# The checks of the timing views run in the background beside the others.
+# The checks of the timing views and the router's checker over the final database run in the background beside the
+# others.
 step_background check-views make check-views BUILD="$build"
 step_background liberty-selftest env BUILD="$build" tests/checks/liberty_selftest.sh
 step_background rehearse-top scripts/rehearse_top.sh "$build/views" "$build/rehearsal"
+step_background router-markers scripts/check_markers.sh "$build" "$build/checks/markers"
 step loop-slack env DB="$build/final.odb" SPEF="$(spef SS)" CLOCK_TREE_BUILT=1 \
     openroad -no_splash -no_init -exit scripts/loop_slack.tcl
 step check-floorplan openroad_script BUILD="$build" PLACED_DB="$build/final.odb" \
@@ -60,5 +62,6 @@ step scan-shift scripts/scan_shift.sh "$build/final.v" "$build/reports/scan_chai
 step xsim scripts/xsim.sh "$build/final.v"
 wait_background
 step rehearse-selftest tests/checks/rehearse_selftest.sh "$build/views" "$build/checks/rehearsal"
+step markers-selftest tests/checks/markers_selftest.sh "$build" "$build/checks/markers" "$build/checks/markers_selftest"
 
 finish

@@ -191,8 +191,10 @@ modes at every corner, and then the own checks on the same layout: loop
 slack with the extracted parasitics, floorplan and chains, reserved M7
 tracks, clock trees, the abstract and its self-test, scan shift, the
 four-state run, and, beside them in the background, `make check-views`, the
-Liberty self-test and the two-instance top-level rehearsal, then the
-rehearsal's self-test. It accepts only `SIGNOFF PASS`. `make check-selftest`
+Liberty self-test, the two-instance top-level rehearsal and the router's
+checker over the final database with the classification of its markers
+against the final GDS (`scripts/check_markers.sh`), then the self-tests of
+the rehearsal and of the classification. It accepts only `SIGNOFF PASS`. `make check-selftest`
 runs every own check on a broken input.
 
 Flow stages, each with a database in `build/flow/`:
@@ -208,6 +210,7 @@ Flow stages, each with a database in `build/flow/`:
 | `make grt` | `flow/grt.tcl`, `flow/trees.tcl`, `flow/hold.tcl` | `7_grt_func.odb`, `7_grt.odb` (after the shift-mode hold repair) |
 | `make route` | `flow/route.tcl` | `8_1_droute.odb`, `8_route.odb` (filled) |
 | `make eco` | `flow/eco.tcl` | `9_eco.odb` |
+| `make repair` | `flow/repair.tcl`, `scripts/router_markers.tcl`, `scripts/router_markers.py` | `9_repair.odb`, `reports/9_repair.rpt`, `repair/markers.csv` (the router's markers on the ECO database by class) |
 | `make final` | `flow/final.tcl`, `flow/gds.py`, `flow/route_image.py` | `final.odb`, `final.def`, `final.v`, `final.gds`, `route.png` |
 | `make views` | `flow/views.tcl`, `flow/liberty_arcs.tcl`, `flow/abstract.tcl` | `views/`: GDS, abstract LEF, netlist, SPEF, SDC of both modes, `loupe_awb_ss.lib` and `loupe_awb_ss_min.lib`, `loupe_awb_ff.lib` and `loupe_awb_ff_min.lib`; `make check-views` compares the Liberty views with the block's own timing, and `scripts/rehearse_top.sh` times a two-instance test top with them |
 
