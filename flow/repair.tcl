@@ -121,11 +121,14 @@ if {[llength $names]} {
   }
 
   # Compare the wires of the untouched nets
-  # Only the marked nets and the held nets that the route had to free may change.
+  # Only the marked nets and the held nets that the route had to free may change. The comparison counts a net as
+  # touched only where its pins changed, so the marked nets count among its untouched nets, and each net that it
+  # names is checked against the two lists.
   write_def $folder/after.def
   set freed [llength $::eco_freed_nets]
   set failed [catch {
-    exec python3 -B $scripts_dir/compare_wires.py $folder/before.def $folder/after.def --limit $freed --list 1000 2>@1
+    exec python3 -B $scripts_dir/compare_wires.py $folder/before.def $folder/after.def \
+      --limit [expr {$freed + [llength $names]}] --list 1000 2>@1
   } comparison]
   puts $comparison
   foreach {- name} [regexp -all -line -inline {^    (\S+), \d+ pieces before} $comparison] {
