@@ -684,7 +684,14 @@ meeting the deck, real, or unclear. The nets of every real or unclear marker
 lose their wires and are routed again by the ECO's scratch route, which
 holds every other net, around a keep-out on each such marker, with the
 markers along those nets recorded first less the real and unclear ones, so
-that a real marker which the new wires keep counts as new. The stage then compares every untouched net's wires
+that a real marker which the new wires keep counts as new. After each
+route every marker along the rerouted nets that was not there before is
+classified again, and only those not in the GDS in that form may stand: the
+ECO route lets a marker stand where the GDS meets the deck, but sign-off's
+routing check holds the wires to the technology LEF's rules, which ask more
+(40 nm corner spacing on M4 where the deck asks 24), and it failed one such
+marker that the first repair of the 1.1 build had left. The nets of the
+other markers are routed again around keep-outs, three passes at most.
 with those before, and fails if a marker names no signal net or an
 untouched net changed. The final stage reads its database. The same checker
 and classification run again over the final database as an own check of

@@ -96,14 +96,23 @@ if {[llength $repairs] != $real + $unclear} {
 # The markers along those nets are recorded as the ECO route records them, less the real and unclear ones, so that
 # any of those that the new wires keep counts as new and is routed again. Each real or unclear marker's box is a
 # keep-out from the first route on, since the router would otherwise lay the same wire again.
+# The ECO route lets a new marker stand when the GDS meets the deck there. Sign-off's routing check holds the wires to
+# the technology LEF's rules, which ask more (40 nm corner spacing on M4, where the deck asks 24): on the first
+# repair of the 1.1 build it failed one corner-spacing marker on M4 that the repair's route had left as meeting the
+# deck. After each route, therefore, every marker along the rerouted nets that was not there before is classified
+# again, and only those not in the GDS in that form may stand; the nets of the rest are routed again around keep-outs,
+# three times at most.
 set names [dict keys $nets]
 set freed 0
 set ::eco_freed_nets {}
+set freed_nets {}
+set rerouted $names
 if {[llength $names]} {
   record_markers_before $names
   foreach marker $repairs {
     dict unset ::eco_markers_before $marker
   }
+  set markers_before $::eco_markers_before
   write_def $folder/before.def
   foreach name $names {
     set wire [[$block findNet $name] getWire]
@@ -115,24 +124,74 @@ if {[llength $names]} {
     lassign $marker type layer x1 y1 x2 y2
     marker_keepout [list $type {} $layer $x1 $y1 $x2 $y2]
   }]
-  timed "detailed route" {set markers [route_changed_nets $names $keepouts]}
-  if {$markers != 0} {
-    utl::error FLW 145 "The repair route left $markers router markers."
+  set route $names
+  for {set pass 1} {1} {incr pass} {
+    set ::eco_markers_before $markers_before
+    timed "detailed route, pass $pass" {set markers [route_changed_nets $route $keepouts]}
+    if {$markers != 0} {
+      utl::error FLW 145 "The repair route left $markers router markers."
+    }
+    set freed_nets [lsort -unique [concat $freed_nets $::eco_freed_nets]]
+    set rerouted [lsort -unique [concat $rerouted $freed_nets]]
+
+    # Classify every new marker along the rerouted nets
+    set new {}
+    foreach marker [fresh_wire_markers $rerouted 0] {
+      lassign $marker type nets layer x1 y1 x2 y2
+      if {![dict exists $markers_before [list $type $layer $x1 $y1 $x2 $y2]]} {
+        lappend new $marker
+      }
+    }
+    set standing {}
+    if {[llength $new]} {
+      foreach marker $new verdict [classify_markers $new $folder] {
+        puts "repair: pass $pass, $marker: $verdict"
+        if {$verdict ne "not-in-GDS"} {
+          lappend standing $marker
+        }
+      }
+    }
+    puts "repair: pass $pass, [llength $new] new markers along the rerouted nets, [llength $standing] in the GDS"
+    if {![llength $standing]} {
+      break
+    }
+    if {$pass == 3} {
+      utl::error FLW 149 "The rerouted nets keep [llength $standing] markers in the GDS after three passes."
+    }
+
+    # Route the nets of the standing markers again
+    set route {}
+    foreach marker $standing {
+      foreach name [lindex $marker 1] {
+        if {$name in $rerouted} {
+          dict set route $name 1
+        }
+      }
+      lappend keepouts [marker_keepout $marker]
+    }
+    set route [dict keys $route]
+    foreach name $route {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
+  set ::eco_freed_nets $freed_nets
 
   # Compare the wires of the untouched nets
   # Only the marked nets and the held nets that the route had to free may change. The comparison counts a net as
   # touched only where its pins changed, so the marked nets count among its untouched nets, and each net that it
-  # names is checked against the two lists.
+  # names is checked against the rerouted ones.
   write_def $folder/after.def
   set freed [llength $::eco_freed_nets]
   set failed [catch {
     exec python3 -B $scripts_dir/compare_wires.py $folder/before.def $folder/after.def \
-      --limit [expr {$freed + [llength $names]}] --list 1000 2>@1
+      --limit [llength $rerouted] --list 1000 2>@1
   } comparison]
   puts $comparison
   foreach {- name} [regexp -all -line -inline {^    (\S+), \d+ pieces before} $comparison] {
-    if {$name ni $::eco_freed_nets && $name ni $names} {
+    if {$name ni $rerouted} {
       utl::error FLW 146 "The repair route changed the wires of untouched net $name."
     }
   }
