@@ -12,8 +12,9 @@ section Floorplan.
 Unless stated otherwise, figures in this guide come from the rebuild of the
 sign-off run of commit 181eb0a, with the flow of commits 412da7c and e548d59.
 That build's views were of the kind described in the release notes for 1.0.
-The views described here are those of the flow on main, and their figures
-come from the release 1.1 build before its ECO, as stated in each section.
+The views described here are those of release 1.1, and their figures come
+from its final database (``make signoff`` on commit 572ae65), as stated in
+each section.
 
 Views
 -----
@@ -311,22 +312,23 @@ derates, which the views do not carry, and a difference of more than 2 ps
 fails. ``make check-views`` runs the check at both corners, and ``make
 signoff`` runs it.
 
-The views of the final database of a build have not been checked yet. On
-the detailed-routed database of the release 1.1 build, before its ECO, with
-the SPEF extracted and the views written as ``make views`` does, the views
-pass at both corners with all 1,176 comparisons within 0.16 ps:
+On the final database of release 1.1, in ``make signoff`` on commit
+572ae65, the views pass at both corners with all 1,176 comparisons within
+0.22 ps:
 
 =====================================  ======  ============  ============
 Comparison                             Count   SS, worst     FF, worst
 =====================================  ======  ============  ============
-input setup time, both views           492     0.15 ps       0.15 ps
-input hold time, both views            388     0.10 ps       0.11 ps
+input setup time, both views           492     0.15 ps       0.22 ps
+input hold time, both views            388     0.09 ps       0.11 ps
 longest output path, max view          148     0.16 ps       0.04 ps
 shortest output path, min view         148     0.16 ps       0.04 ps
 =====================================  ======  ============  ============
 
-There the shortest path to an output is 27 to 464 ps shorter than the
-longest at SS, and 15 to 299 ps at FF.
+On the detailed-routed database of the same build, before its ECO, the
+check had given the same worst differences within 0.07 ps, and the shortest
+path to an output there was 27 to 464 ps shorter than the longest at SS, and
+15 to 299 ps at FF.
 
 On the views of release 1.0 the check, then limited to 13 ports, found the
 shortest output paths up to 396 ps shorter than the one arc, and the longest
@@ -356,7 +358,7 @@ every boundary register the worst setup and the worst hold slack of the two
 runs must agree within 2 ps, and a register with a path in one run only
 fails. ``make signoff`` runs it.
 
-On the same database the rehearsal passes at both corners: of the 372
+On the same final database the rehearsal passes at both corners: of the 372
 boundary registers, 342 agree within 2 ps and 30 have no path in either run,
 because they sit on 15 ports of each instance that the block leaves
 unconnected or constant (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``,
@@ -368,13 +370,14 @@ slack less the flat slack, were these:
 Registers         SS setup        SS hold         FF setup        FF hold
 ================  ==============  ==============  ==============  ==============
 pixel inputs      -0.93 ps        +0.56 ps        -0.62 ps        +0.53 ps
-pixel outputs     +0.02 ps        +0.33 ps        -0.22 ps        -0.04 ps
+pixel outputs     +0.02 ps        +0.33 ps        -0.21 ps        -0.04 ps
 AXI inputs        -0.71 ps        +0.27 ps        -0.48 ps        +0.33 ps
 AXI outputs       +0.06 ps        -0.17 ps        -0.11 ps        -0.08 ps
 ================  ==============  ==============  ==============  ==============
 
-The extraction, the views and these checks took 13 minutes with the views
-of both corners side by side.
+The flat runs took about 4 minutes a corner and the runs with the views 10
+to 11 seconds. On the detailed-routed database before the ECO the figures
+were the same within 0.01 ps.
 
 On a stand-in with estimated wires, before the input arcs were tables over
 the pin's transition, the views were 9 ps optimistic for setup and 10 ps

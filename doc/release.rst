@@ -1,19 +1,46 @@
 Loupe-AWB release notes
 =======================
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 is not declared. Its changes are on main, and its build from an
-empty folder on a clean checkout had not reached sign-off when this was
-written. Release 1.0 stays the signed-off release.
+Release 1.1 is commit 572ae65. On that commit, ``make signoff`` in the
+release build's folder ended ``SIGNOFF PASS loupe_awb: 28 passed`` with
+every own check passing, among them ``make check-views``, the two-instance
+rehearsal and the router-marker check over the final database, and
+``signoff run signoff/loupe_awb.toml --release`` ended ``SIGNOFF PASS
+loupe_awb: 29 passed``.
 
 Its build ran from an empty folder on a clean checkout of commit 4bf60b1
 with ``make signoff`` (``runs/10_release_1_1.rst``). Every stage through
-detailed routing finished, and detailed routing ended with 0 markers. On
-that routed database, before the ECO, the new views passed ``make
-check-views``'s check at both corners and the two-instance rehearsal agreed
-within 0.93 ps at every timed boundary register.
+detailed routing finished there; the ECO then stopped on one router marker.
+With the ECO route fixed (commit cafd81c) and a new stage that repairs the
+router's real markers (commit 572ae65), ``make signoff`` went on in the same
+folder from the ECO. The stages before the ECO kept their databases, since
+none of their inputs changed; so the release rests on one build, but not on
+one uninterrupted run of ``make signoff`` from an empty folder.
+
+=========================  ==================================================
+Item                       State
+=========================  ==================================================
+RTL                        frozen at commit cf6b642, K = 2 (as 1.0)
+Outline                    178.518 x 119.012 um die, six SRAMs on the north
+                           edge
+Function                   bit-exact with the model, 850 Mpix/s, 31 cycles
+                           of latency, 99.9% line and 98.5% branch coverage
+Setup                      met in every mode and corner, +6.8 ps at SS
+Hold                       met in every mode and corner, +5.3 ps at FF
+Slew and capacitance       within limits; clock pins 39.3 ps at TT
+Static drop                VDD 2.05%, VSS 1.71% with the feed model of the
+                           integration notes
+Routing, LVS               clean
+DRC                        clean on the run's 44 windows
+Router markers             none real by the project's classification
+Power                      37.1 mW on the sustained workload
+Hand-off views             GDS, abstract LEF, netlist, SPEF, SDC of both
+                           modes, and a max and a min Liberty view at SS and
+                           at FF
+=========================  ==================================================
 
 What changed since 1.0
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -34,12 +61,19 @@ What changed since 1.0
 - The Makefile pins the thread counts (8 for every stage, 12 for detailed
   routing), so that no variable of the caller's environment changes the
   build.
+- The ECO route classifies the router's new markers against a GDS of the
+  block and reroutes the nets of the real ones around keep-outs, up to six
+  times.
+- A new stage between the ECO and the final database runs the router's
+  checker over the die, classifies its markers against the GDS and reroutes
+  the nets of the real ones; ``make signoff`` runs the checker and the
+  classification again over the final database.
 - The floorplan check checks each SRAM's x position, its pins on the M4
   tracks, the exact channel widths and the place of every hard and soft
   blockage, as the specification's floorplan now gives them.
-- The RTL, the constraints and the flow stages through the final database
-  are those of 1.0, except for comments in the ECO script. The build still
-  differs from 1.0's in detail from placement on (see the run record). Two
+- The RTL, the constraints and the flow stages through detailed routing are
+  those of 1.0, except for comments in the ECO script. The build differs
+  from 1.0's in detail from placement on (see the run record): two
   placements of the same scan database at 8 threads on this machine, in the
   release build and in a CI run, gave 49,780 and 49,773 cells, so the flow
   does not repeat exactly from placement on. The cause inside the placer
@@ -48,17 +82,16 @@ What changed since 1.0
 What is still open
 ~~~~~~~~~~~~~~~~~~
 
-- The ECO of the 1.1 build stopped with FLW-0136: one corner-spacing marker
-  on M3 stayed through three reroutes. It needs a fix, and then the final
-  database, the views written from it, the sign-off run, the own checks and
-  the release run.
-- Three places where the router's checker and the project's analysis of the
-  GDS find a wire stub that breaks M4.S.5 or M5.S.5, on the routed database
-  before the ECO. They need a scripted repair on the routed database, and
-  the checker's run over the final database is still to be made.
-- Further DRC draws on the release database.
+- No single run of ``make signoff`` went from the empty folder to the end;
+  it resumed from the ECO after the ECO route was fixed. A whole run takes
+  about eight hours on this machine.
+- DRC on windows beyond the sign-off run's 44 of 216: two further draws
+  were started on the release GDS and stopped unfinished.
 - The views are measured with an ideal edge at the clock ports, and the
   SRAMs' timing at SS and FF is an estimate from their typical model.
+- The classification of the router's markers is the project's own analysis
+  of the GDS around each marker with the deck's rule values, not a run of
+  the deck on those places.
 
 Release 1.0
 -----------

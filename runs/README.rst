@@ -300,3 +300,14 @@ each mode at every corner.
      - 0 router markers (525 from the checker afterwards)
      - 53,268 before the ECO (fillers and taps left out)
      - --
+   * - Release 1.1 build, ECO, marker repair, sign-off and release runs (``10_release_1_1.rst``)
+     - 572ae65 (ECO of cafd81c)
+     - 2
+     - sign-off, extracted; ``SIGNOFF PASS``, release run ``SIGNOFF PASS``
+     - +6.8
+     - 0
+     - +5.3 func and shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,311
+     - 7,597 (cells only)

@@ -38,8 +38,9 @@ if [ ! -s "$results" ]; then
     failed=1
 else
     for corner in ss ff; do
-        hold=$(awk -F, -v corner=$corner '$1 == corner && $5 == "output" && ($12 > 2 || $12 < -2)' "$results" | wc -l)
-        setup=$(awk -F, -v corner=$corner '$1 == corner && $5 == "output" && ($9 > 2 || $9 < -2)' "$results" | wc -l)
+        # Registers with no path in either run carry "none", which awk would compare as a string
+        hold=$(awk -F, -v corner=$corner '$1 == corner && $5 == "output" && $12 != "none" && ($12 + 0 > 2 || $12 + 0 < -2)' "$results" | wc -l)
+        setup=$(awk -F, -v corner=$corner '$1 == corner && $5 == "output" && $9 != "none" && ($9 + 0 > 2 || $9 + 0 < -2)' "$results" | wc -l)
         echo "selftest: $corner, $hold output registers differ in hold, $setup in setup"
         if [ "$hold" -gt 0 ] && [ "$setup" -eq 0 ]; then
             echo "selftest: ok    $corner hold misses at the output registers, setup unchanged"

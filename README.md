@@ -19,83 +19,80 @@ is in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Release 1.0 is the signed-off release. Release 1.1 is in progress and not
-signed off (see below).
+Release 1.1 is the signed-off release, declared on commit 572ae65: `make
+signoff` on that commit ended `SIGNOFF PASS loupe_awb: 28 passed` with every
+own check passing, and `signoff run signoff/loupe_awb.toml --release` on the
+same build ended `SIGNOFF PASS loupe_awb: 29 passed`. Release 1.0 (commit
+181eb0a, [runs/09_rebuild.rst](runs/09_rebuild.rst)) stays as it was
+declared.
 
-The design is signed off. The rebuild ran from the power grid to GDS with
-the flow of commits 412da7c (through detailed routing) and e548d59 (ECO,
-final stages and views), and `make signoff` on commit 181eb0a ends
-`SIGNOFF PASS` with every check passing and every own check passing
-([runs/09_rebuild.rst](runs/09_rebuild.rst)). Release 1.0 is
-declared on commit 181eb0a: `make signoff` ran end to end on a clean
-working tree of that commit and `signoff run signoff/loupe_awb.toml
---release` then ended `SIGNOFF PASS loupe_awb: 29 passed`. Both reused the
-stages' databases from the build folder, since no input of any stage
-differs from the commits that built them; no stage was rebuilt from an
-empty folder for the release ([doc/release.rst](doc/release.rst)).
+Release 1.1's build ran from an empty build folder on a clean checkout:
+commit 4bf60b1 built every stage through detailed routing there. Its ECO
+then stopped on one router marker (FLW-0136). With the ECO route fixed
+(commit cafd81c) and a new stage that repairs the router's real markers
+(commit 572ae65), `make signoff` went on in the same folder from the ECO;
+the stages before it kept their databases, since none of their inputs
+changed. The run record is [runs/10_release_1_1.rst](runs/10_release_1_1.rst)
+and the release note [doc/release.rst](doc/release.rst).
 
-The hold, clock-pin slew and signal slew items that the closure build left
-open closed as follows. Input ports now keep 20 ps more hold margin in the
-repairs before routing, and the last electrical repair on the global routes
-keeps 20% of slew and 10% of capacitance in hand. The ECO stage now adds
-cells: it reads the constraints on the extracted wires as sign-off does,
-splits clock nets with slow edges, and routes only the nets it changed while
-every other net is held as it was. Its one round on this build added 41
-cells, routed 82 nets, and changed the wires of one untouched net, which the
-router had to free. The specification gives the flow in its sections Timing
-repair and Routed-design ECO.
-
-Figures come from the sign-off run of commit 181eb0a on that build:
-placement, clock tree and global routing at 8 threads, detailed routing at
-12, ECO, final stages and views at 8.
+Figures come from the sign-off run of `make signoff` on commit 572ae65 on
+that build: synthesis, placement, clock trees and global routing at 8
+threads, detailed routing at 12, ECO, marker repair, final stages and views
+at 8.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 181eb0a |
-| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 181eb0a |
+| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 572ae65 |
+| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 572ae65 |
 | Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 181eb0a, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 181eb0a |
-| Placed cells | about 50,000 | 53,357 after routing (48,868 synthesized) | `scripts/check_floorplan.tcl`, sign-off `size`, 181eb0a |
-| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, 181eb0a |
-| Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.5 ps, extracted, every mode met | sign-off `slack`, 181eb0a |
-| Hold at SS, TT and FF | no negative slack | +5.4 ps (func FF), shift +7.7 ps at SS, +7.3 ps at TT | sign-off `slack`, 181eb0a |
-| Slew, capacitance, fanout | within limits | worst slew 276 ps at SS (limit 320), worst capacitance 16.64 fF (limit 23.04) | sign-off `electrical`, 181eb0a |
-| Clock-pin slew at TT | at most 60 ps | 40.3 ps | sign-off `clocks`, 181eb0a |
-| Horizontal loop slack | reported, no exception | +283 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 181eb0a |
-| Clock trees within 30 ps | means within 30 ps | axi_clk mean 11.1 ps ahead of clk at SS; clk skew 134.3 ps, axi_clk 10.7 ps | `scripts/check_clock_trees.tcl`, 181eb0a |
-| SLVT share | at most 32% | 16.1% of 53,357 cells | `scripts/check_floorplan.tcl`, 181eb0a |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 572ae65, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 572ae65 |
+| Placed cells | about 50,000 | 53,311 after routing (48,868 synthesized) | sign-off `size`, 572ae65 |
+| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, 572ae65 |
+| Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.8 ps, extracted, every mode met | sign-off `slack`, 572ae65 |
+| Hold at SS, TT and FF | no negative slack | +5.3 ps (func and shift at FF); shift +8.5 ps at SS, +11.0 ps at TT | sign-off `slack`, 572ae65 |
+| Slew, capacitance, fanout | within limits | worst slew 300 ps at SS (limit 320), worst capacitance 17.71 fF (limit 23.04) | sign-off `electrical`, 572ae65 |
+| Clock-pin slew at TT | at most 60 ps | 39.3 ps | sign-off `clocks`, 572ae65 |
+| Port skew at SS | at most 58.8 ps (clk) | 57.3 ps (clk), 4.4 ps (axi_clk) | sign-off `clocks`, 572ae65 |
+| Horizontal loop slack | reported, no exception | +291 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 572ae65 |
+| Clock trees within 30 ps | means within 30 ps | axi_clk mean 4.6 ps ahead of clk at SS; clk skew 142.5 ps, axi_clk 10.0 ps | `scripts/check_clock_trees.tcl`, 572ae65 |
+| SLVT share | at most 32% | 16.2% of 53,311 cells | `scripts/check_floorplan.tcl`, 572ae65 |
 | Starting utilization | 53% | 53.01% | `scripts/check_floorplan.tcl` |
 | Outline | 3:2 rectangle | 178.518 x 119.012 um | `scripts/check_floorplan.tcl` |
-| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 181eb0a |
-| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,166 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 181eb0a |
-| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 181eb0a |
-| Routing, DRC, LVS | clean | routing, DRC on the run's 44 of 216 windows, and LVS pass; four further draws of the deck's windows (seeds 11 to 14, 124 distinct windows in all) pass too | sign-off `routing`, `drc`, `lvs`, `drc --seed 11` to `14`, 181eb0a |
-| Static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.71% | sign-off `ir`, 181eb0a |
-| Power, workload | reported | 37.2 mW (the SRAMs' share an estimate) | sign-off `power`, 181eb0a |
+| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 572ae65 |
+| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,050 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 572ae65 |
+| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 572ae65 |
+| Routing, DRC, LVS | clean | routing (0 router markers by sign-off's check), DRC on the run's 44 of 216 windows, and LVS pass | sign-off `routing`, `drc`, `lvs`, 572ae65 |
+| Router markers, own check | no real or unclear marker | @@MARKERS@@ | `scripts/check_markers.sh`, 572ae65 |
+| Timing views against the block | every port within 2 ps at SS and FF | all 1,176 comparisons at SS and at FF within 0.16 ps and 0.22 ps; two-instance rehearsal: 342 boundary registers within 0.93 ps at both corners, 30 with no path | `make check-views`, `scripts/rehearse_top.sh`, 572ae65 |
+| Static IR drop | at most 3% per rail | VDD 2.05%, VSS 1.71% | sign-off `ir`, 572ae65 |
+| Power, workload | reported | 37.1 mW (the SRAMs' share an estimate) | sign-off `power`, 572ae65 |
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the complete RTL, frozen; the testbench with coverage
 and mutants, in CI; the constraints of both modes; the flow from synthesis
 to GDS with scan stitching and reordering, clock trees, routing, an ECO that
-adds cells and reroutes only what it changed, and the hand-off views (`make
-views`) with a real abstract; the project's own checks, each shown to fail
-on a broken input; CI (16 steps, 2,368 s on commit 7ace169 at the lowest
-priority beside a detailed route); sign-off; release 1.0.
+adds cells and reroutes only what it changed, a repair of the router's real
+markers, and the hand-off views (`make views`) with a real abstract and a
+max and a min Liberty view per corner; the project's own checks, each shown
+to fail on a broken input; CI (16 steps, 2,252 s on a clean checkout of
+commit 572ae65 with an empty home folder, at the lowest priority beside the
+marker repair); sign-off; releases 1.0 and 1.1.
 
-Open: no sign-off item of release 1.0. Known limits of release 1.0, none
-of which the sign-off command judges: its Liberty views have no
-minimum-delay output arcs and `pix_in_ready`'s arcs are 4 to 5 ps early, so
-its `make check-views` failed on those comparisons (integration notes); the
-SRAM models are typical-only, so their timing at SS and FF and their power
-are estimates. The floorplan check of release 1.0 did not check an SRAM's x
-position or grid, accepted any channel up to 20 um and did not check where
-the soft blockages lie; the check on main now does.
+Open: no sign-off item. Not done for release 1.1: one uninterrupted run of
+`make signoff` from an empty folder (the build's ECO stopped once, and the
+run resumed from the ECO after the fix, as above; a whole run takes about
+eight hours here), and DRC draws beyond the sign-off run's 44 of 216
+windows on its GDS (two draws were started and stopped unfinished). Known
+limits, none of which the sign-off command judges: the SRAM models are
+typical-only, so their timing at SS and FF and their power are estimates;
+the views are measured with an ideal edge at the clock ports; the
+classification of the router's markers is the project's own analysis of the
+GDS with the deck's rule values, not a run of the deck on those places.
 
-### Release 1.1, in progress
+### Release 1.1
 
-Release 1.1 has its changes on main but is not declared: its build from an
-empty folder has not reached sign-off. The changes since 1.0 are these:
+The changes since 1.0:
 
 - The Liberty views come as a max and a min view for each corner, so that a
   top-level timer takes the longest paths for setup and the shortest for
@@ -109,42 +106,37 @@ empty folder has not reached sign-off. The changes since 1.0 are these:
   self-tests, are steps of `make signoff`.
 - The Makefile pins the thread counts (12 for detailed routing, 8 for the
   rest), so that the environment cannot change the build.
+- The ECO route classifies the router's new markers against a GDS of the
+  block and reroutes only the real ones, up to six times (specification,
+  section Routed-design ECO).
+- A new stage, `make repair`, runs the router's checker over the ECO's
+  database, classifies each marker against the GDS, and reroutes the nets of
+  the real ones (specification, section Router-marker repair). `make
+  signoff` runs the same checker and classification over the final database
+  (`scripts/check_markers.sh`) with its self-test.
 - The floorplan check checks each SRAM's x position and its pins on the M4
   tracks, the exact channel widths and where every blockage lies, as the
   specification's floorplan now gives them.
 
-The build of release 1.1 ran from an empty build folder on a clean checkout
-of commit 4bf60b1 (`make signoff`, [runs/10_release_1_1.rst](runs/10_release_1_1.rst)).
-Synthesis, placement, the clock trees and global routing took 39 minutes,
-and detailed routing 3 h 57 min at 12 threads, ending with 0 markers after
-eight passes. The ECO stage then failed after 65 minutes: its first round
-added, resized or moved 56 cells and routed 112, 13, 4 and 1 nets, and one
-corner-spacing marker on M3 (a router patch 18.2 nm from another net's via
-pad, where rule M3.S.6 asks for 20 nm) stayed through every reroute, so the
-stage stopped with FLW-0136 and wrote no database. On the detailed-routed database, before the ECO, the views were
-written with the flow of commit 7ace169 as `make views` does and checked:
-`make check-views`'s check passed all 1,176 comparisons at SS and at FF
-within 0.16 ps, and the two-instance rehearsal agreed within 0.93 ps at all
-342 timed boundary registers at both corners. The final database, the sign-off
-run, the own checks on it, the release run and the further DRC draws are
-still to come. The build also differs in detail from that of 1.0 from
-placement on, with the same stage inputs and thread counts, and a CI run
-placed the same scan database differently again, so the flow does not
-repeat exactly from placement on.
+The stages of the release build took, at the thread counts that the
+Makefile pins (run record, section Build from an empty folder):
 
-The router's own checker, run over the detailed-routed database before the
-ECO, found 525 markers where the router had reported none. By the project's
-analysis of the GDS around each one, 466 are not in the GDS in that form (a
-via pad and its wire merge into one polygon there) and 53 meet every spacing
-rule of the deck, but six at three places are real: a 9 to 11 nm stub of one
-net's wire beside another net's via pad, which the deck's M4.S.5 and M5.S.5
-flag. They are not repaired yet (run record, section Router markers).
+| Stage | Threads | Time |
+| --- | --- | --- |
+| synthesis | 1 (Yosys) | 2 min 14 s |
+| floorplan, power grid, scan flops | 8 | 1 min 28 s |
+| placement | 8 | 10 min 55 s |
+| clock trees, both modes | 8 | 8 min 43 s |
+| global routing, both modes | 8 | 15 min 24 s |
+| detailed routing | 12 | 3 h 56 min 42 s |
+| ECO (second run, commit cafd81c) | 8 | 57 min 47 s |
+| marker repair (commit 572ae65) | 8 | 1 h 16 min 13 s |
+| final database, GDS, picture | 8 | under a minute |
+| views | four sessions side by side | 11 min 19 s |
+| sign-off run and own checks | see the run record | 38 min and about 20 min, with the release run beside them |
 
-Open for release 1.1: a fix for the ECO's stop, then the ECO, final
-database and sign-off of its build,
-`make signoff`'s own checks on it, the release run, the repair of the three
-places above by a scripted ECO, the checker's run over the final database,
-and further DRC draws.
+Detailed routing ran beside other work at times (run record), and the ECO's
+first run, which stopped after 65 minutes, is not in the table.
 
 RTL freeze: the RTL is frozen with the content of commit cf6b642, and the
 outline with it: a die of 178.518 x 119.012 um (21,246 um2) with a core of
@@ -221,12 +213,13 @@ always repeat exactly even at the same thread count: placement of the same
 scan database at 8 threads gave 49,780 cells in the release build and
 49,773 in a CI run, and the build of release 1.1 differs in detail from that
 of 1.0 (`runs/10_release_1_1.rst`). The stage times of the release build are
-given under Status. A stage reruns only when the content of its inputs
+given under Status, section Release 1.1. A stage reruns only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
 `ECO_ROUNDS` (2 by default) sets the most repair rounds of the ECO that add
 cells and reroute; a round runs only while something is left to repair, and
-one round took about 25 minutes at 8 threads on this design
-(`runs/09_rebuild.rst`).
+one round took about 25 minutes at 8 threads in the rebuild of release 1.0
+(`runs/09_rebuild.rst`) and 58 minutes in the build of release 1.1, whose
+route needed four attempts (`runs/10_release_1_1.rst`).
 
 ## Tools
 
