@@ -4,12 +4,15 @@ Loupe-AWB release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 572ae65. On that commit, ``make signoff`` in the
-release build's folder ended ``SIGNOFF PASS loupe_awb: 28 passed`` with
-every own check passing, among them ``make check-views``, the two-instance
-rehearsal and the router-marker check over the final database, and
-``signoff run signoff/loupe_awb.toml --release`` ended ``SIGNOFF PASS
-loupe_awb: 29 passed``.
+Release 1.1 is commit e062c7b. On commit 572ae65, ``make signoff`` in the
+release build's folder ran the sign-off command to ``SIGNOFF PASS
+loupe_awb: 28 passed``, and ``signoff run signoff/loupe_awb.toml
+--release`` ended ``SIGNOFF PASS loupe_awb: 29 passed``. Sixteen of the 17
+steps of ``make signoff`` passed, among them ``make check-views``, the
+two-instance rehearsal and the router-marker check over the final database;
+the rehearsal's self-test failed, because it counted registers with no
+path as setup differences. Commit e062c7b corrects the count, and the
+self-test then passed alone on the same build.
 
 Its build ran from an empty folder on a clean checkout of commit 4bf60b1
 with ``make signoff`` (``runs/10_release_1_1.rst``). Every stage through

@@ -230,6 +230,18 @@ wire                               313,435 um, 558,371 vias
 Setup and hold are within 1 ps of the ECO's own figures (+5.8 and +5.5 ps);
 the repair's reroute of six nets changed no worst path.
 
+The own checks of ``make signoff`` then ran on the same layout: 16 of its
+17 steps passed (loop slack +291 ps, floorplan and chains, reserved tracks,
+clock trees, abstract and its self-test, scan shift, four-state run, views
+check, Liberty self-test, rehearsal, router markers and their self-test).
+The rehearsal's self-test failed: the rehearsal with the max views given as
+min views failed as it must (148 output registers differ in hold at each
+corner), but the test's count also took the 14 output registers with no
+path, whose rows read "none", as setup differences, since awk compared them
+as strings. Commit e062c7b counts numeric differences only; run alone on the
+same build, the self-test then passed (148 in hold, 0 in setup, at both
+corners). ``make signoff`` took 8,630 s from the repair to the end.
+
 
 Timing views
 ------------
@@ -315,7 +327,31 @@ bare ``drt::check_drc`` raises at the edges of its tiles. It did fail the
 one new corner-spacing marker that the first repair left, which the
 project's classification had taken as meeting the deck.
 
-@@MARKERS_FINAL@@
+On the final database, in ``make signoff`` on commit 572ae65, the checker
+and the classification ran again (``scripts/check_markers.sh``, 758 s for
+the checker at 4 threads beside the other own checks, 20 s for the
+classification)::
+
+    markers: 518 markers in 24 tiles of 30 um in 758 s
+    MARKERS PASS 518 markers: 0 real, 466 not in GDS, 52 meet the deck, 0 unclear
+
+========================  =====  ===============  ===========  ====
+Type                      Count  Not in the GDS   Meets rules  Real
+========================  =====  ===============  ===========  ====
+Lef58EolKeepOut           354    332              22           0
+Metal Spacing             84     84               0            0
+Lef58SpacingEndOfLine     30     30               0            0
+Corner Spacing            30     0                30           0
+Min Width                 20     20               0            0
+========================  =====  ===============  ===========  ====
+
+The six real markers are gone, and no marker of the ECO's or the repair's
+new wires is left that the GDS has in that form, except those that meet the
+deck (52 here, 53 on the detailed-routed database; whether they are the
+same places was not compared). The classification's
+self-test, which moves one shape 6 nm towards another net at a marker that
+met the deck and gives the classification an unreadable report and a
+missing GDS, ran after it in ``make signoff``.
 
 DRC draws
 ---------

@@ -19,10 +19,15 @@ is in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Release 1.1 is the signed-off release, declared on commit 572ae65: `make
-signoff` on that commit ended `SIGNOFF PASS loupe_awb: 28 passed` with every
-own check passing, and `signoff run signoff/loupe_awb.toml --release` on the
-same build ended `SIGNOFF PASS loupe_awb: 29 passed`. Release 1.0 (commit
+Release 1.1 is the signed-off release, declared on commit e062c7b. On
+commit 572ae65, `make signoff` ran the sign-off command to `SIGNOFF PASS
+loupe_awb: 28 passed`, and `signoff run signoff/loupe_awb.toml --release`
+on the same build ended `SIGNOFF PASS loupe_awb: 29 passed`. Of the 17 steps
+of `make signoff`, 16 passed and one own step failed: the rehearsal's
+self-test, which counted the registers with no path ("none") as setup
+differences. Commit e062c7b corrects that count, and the self-test then
+passed alone on the same build (148 output registers differ in hold, 0 in
+setup, at both corners); no other step was run again. Release 1.0 (commit
 181eb0a, [runs/09_rebuild.rst](runs/09_rebuild.rst)) stays as it was
 declared.
 
@@ -63,7 +68,7 @@ at 8.
 | Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,050 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 572ae65 |
 | Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 572ae65 |
 | Routing, DRC, LVS | clean | routing (0 router markers by sign-off's check), DRC on the run's 44 of 216 windows, and LVS pass | sign-off `routing`, `drc`, `lvs`, 572ae65 |
-| Router markers, own check | no real or unclear marker | @@MARKERS@@ | `scripts/check_markers.sh`, 572ae65 |
+| Router markers, own check | no real or unclear marker | 518 markers on the final database: 0 real, 466 not in the GDS in that form, 52 meeting the deck | `scripts/check_markers.sh`, 572ae65 |
 | Timing views against the block | every port within 2 ps at SS and FF | all 1,176 comparisons at SS and at FF within 0.16 ps and 0.22 ps; two-instance rehearsal: 342 boundary registers within 0.93 ps at both corners, 30 with no path | `make check-views`, `scripts/rehearse_top.sh`, 572ae65 |
 | Static IR drop | at most 3% per rail | VDD 2.05%, VSS 1.71% | sign-off `ir`, 572ae65 |
 | Power, workload | reported | 37.1 mW (the SRAMs' share an estimate) | sign-off `power`, 572ae65 |
