@@ -59,8 +59,8 @@ own cycle: a pixel leaves at every edge at which it is high with
 
 With ``pix_in_valid`` and ``pix_out_ready`` held high the block takes and
 gives one pixel every cycle, and each pixel leaves 31 cycles after it was
-taken. Bubbles at the input and backpressure at the output change the timing,
-never the values or the order.
+taken. Bubbles at the input leave the latency at 31 cycles. Backpressure at
+the output lengthens it. Neither changes the values or the order.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -120,7 +120,8 @@ write to ID                                                    SLVERR
 any other access                                               OKAY
 ============================================================  ==========
 
-An access that completes with SLVERR has no effect.
+An access that completes with SLVERR has no effect, except a GRID write that
+``rst_n`` meets after its hand-over.
 
 Where requests meet
 -------------------
@@ -136,23 +137,28 @@ grid write against a commit                             a grid write performed b
                                                         the commit is pending, completes with SLVERR
 grid write against a swap                               never meet: a swap happens only while the commit is
                                                         pending, when grid writes are refused
-staged register write against a unit taking its copy   never meet: the copy happens only while the commit is
+staged register write against a unit taking its copy    never meet: the copy happens only while the commit is
                                                         pending, when those writes are refused
 commit near a frame start                               the frame whose ``sof`` pixel enters ``u_tile`` eight
                                                         or more cycles after the commit was performed uses the
                                                         new set; a closer one uses the old or the new set,
                                                         never a mix; the B response comes after the commit is
                                                         performed
-table write against a pixel reading the table          the pixel uses the entry present in the cycle of its
+table write against a pixel reading the table           the pixel uses the entry present in the cycle of its
                                                         read; order within a frame in flight is free, so
                                                         tables are written with the pipeline empty
-line memory read against a write to the same macro     the read goes first; the write waits in the write
+line memory read against a write to the same macro      the read goes first; the write waits in the write
                                                         buffer, and a read of the same word takes the buffered
                                                         data
-STATUS W1C write against an error being set            the error set in the same cycle stays set
-access while ``rst_n`` is asserted                      SLVERR, no effect, no toggle flipped
-access handed over, then ``rst_n`` asserted             SLVERR; its effect, if performed before the reset, is
-                                                        undone by the reset
+STATUS W1C write against an error being set             the error set in the same cycle stays set
+access while ``rst_n`` is asserted                      SLVERR, no effect, no toggle flipped; judged at the
+                                                        ``axi_clk`` edge at which the slave starts the access,
+                                                        the first after its last channel is captured and the
+                                                        previous response taken; an access started after the
+                                                        reset ends is performed normally
+access handed over, then ``rst_n`` asserted             SLVERR; the reset undoes its effect, except that a
+                                                        GRID write may already be in the inactive bank, which
+                                                        the reset does not clear
 access in the first cycle after ``rst_n`` ends          performed normally (OKAY), on reset values
 access while ``axi_rst_n`` is asserted                  not accepted: all slave readies are low
 access in the first cycle after ``axi_rst_n`` ends      accepted; the readies are high in that cycle

@@ -91,8 +91,13 @@ Two error bits are set in STATUS, and stay set until written with 1:
 * ``err_narrow``: a pixel with ``eol`` at *x* < ``W_MIN`` - 1.
 * ``err_wide``: a pixel that would be at *x* = 2048.
 
-After either error the output is unspecified until the next frame start, but
-the block keeps its pixel rate and never stops accepting input.
+Each bit is set at the edge at which the offending pixel enters ``u_front``.
+After either error the colour values of the output are unspecified until the
+next frame start. Every pixel still leaves once, in order, with its own SOF and
+EOL flags, and the block keeps its pixel rate and never stops accepting input.
+
+Every row ends with ``eol``, the last row of a frame too. The pixels of a row
+that a frame start cuts short are unspecified.
 
 Chroma front end (``u_front``)
 ------------------------------
@@ -112,8 +117,9 @@ Base-2 logarithm of a channel value *c* in Q4.7, where *c* = 0 is taken as
     corr = (f * (128 - f) * 11) >> 12                         (0 to 11)
     L(c) = 128*n + f + corr                                   (0 to 1535)
 
-The correction term approximates log2(1 + f/128) - f/128 to within 0.7% of
-a step. Chroma, signed 10 bit, with ``>>>`` an arithmetic shift::
+L(c) lies within 3.1 of 128 log2(c), and the correction term within 1.95 of
+128 (log2(1 + f/128) - f/128). Chroma, signed 10 bit, with ``>>>`` an
+arithmetic shift::
 
     u = sat10((L(G) - L(R)) >>> 1)
     v = sat10((L(G) - L(B)) >>> 1)
@@ -390,12 +396,16 @@ the edge where a domain enters reset.
   The pipeline, the skid buffers, every setting and table, the grid swap
   state and STATUS return to their reset values. ``pix_in_ready`` and
   ``pix_out_valid`` are low. The ``axi_clk`` side answers every access to the
-  register map with SLVERR and no effect, including one that was handed over
-  before the reset and not yet answered.
+  register map with SLVERR, including one that was handed over before the
+  reset and not yet answered; its effect is as the interface, section
+  Responses, gives.
 
 ``axi_rst_n`` alone
   The slave's ready and valid outputs are low, and any access in progress is
-  dropped without a response. The ``clk`` domain is untouched.
+  dropped without a response. The ``clk`` domain is untouched. An access that
+  the slave handed over to ``u_regs`` before the synchronized ``axi_rst_n`` was
+  asserted is still performed. Read the register back, or STATUS bit 0 after a
+  COMMIT, to learn its outcome.
 
 The four toggle registers (request and its copy, acknowledge and its copy)
 are reset by either domain's synchronized reset, so releasing either reset
