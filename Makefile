@@ -140,7 +140,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.sha
 	$(call run_stage,8_route,flow/route.tcl,THREADS=$(ROUTE_THREADS),$(ROUTE_THREADS))
 
 # Timing ECO on the routed design
-$(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/eco_route.tcl flow/trees.tcl scripts/compare_wires.py $(FLOW_COMMON) FORCE
+$(BUILD)/9_eco.sha: $(BUILD)/8_route.odb $(SDC) flow/eco.tcl flow/eco_route.tcl flow/trees.tcl flow/gds.py scripts/router_markers.py scripts/compare_wires.py $(FLOW_COMMON) FORCE
 	$(call stamp,$^,$(SDC) $(ECO_ROUNDS))
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.sha

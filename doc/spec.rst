@@ -664,13 +664,12 @@ removed, and a marker counts as new only where none of the same type, layer
 and box was there before. Each check reads a fresh copy of the database in
 a session of its own, because the checker keeps the design it first read.
 New markers are then classified against a GDS streamed from the block
-(``scripts/router_markers.py``, below), and only those that are real or
-unclear count. A net with such a marker is routed again around a keep-out
-on the marker, six times at most; in the 1.1 build the markers fell from 20
-to 6 to 1 over three reroutes, each at a new place. Routing the held net of
-each marker again with the changed one was tried and made things worse: the
-freed nets came back with more markers against other held nets than they
-had cleared. After the first route, each check covers only the tiles of the
+(``scripts/router_markers.py``, below), and only those that the GDS does not
+have in that form may stand. A net with any other marker is routed again
+around a keep-out on the marker, six times at most. The held net of a marker
+is not freed: routed again with the changed one, the freed nets came back
+with more markers against other held nets than they had cleared.
+After the first route, each check covers only the tiles of the
 nets routed since the last check, since no other wire has changed. The
 round then compares every
 untouched net's wires with those before the round, and fails if one
@@ -688,20 +687,26 @@ Router-marker repair
 The repair stage (``flow/repair.tcl``) works on the ECO's database. It runs
 the router's own checker over the whole die in 30 um tiles
 (``scripts/router_markers.tcl``), streams the database to GDS as the final
-stage does, and classifies every marker against that GDS with the deck's
-rule values (``scripts/router_markers.py``): not in the GDS in that form,
-meeting the deck, real, or unclear. The nets of every real or unclear marker
-lose their wires and are routed again by the ECO's scratch route, which
-holds every other net, around a keep-out on each such marker, with the
+stage does, and classifies every marker against that GDS
+(``scripts/router_markers.py``): not in the GDS in that form, meeting the
+rules there, real, or unclear. A marker meets the rules only where neither
+the deck's checks nor the technology LEF's rules flag the GDS at its box,
+since sign-off's routing check holds the wires to the LEF, which asks more
+than the deck in places (40 nm from corner to corner on M4, where the
+deck's checks pass any gap between wires on adjacent tracks). The LEF's
+width, spacing (with the spacing table's wide-metal values at any run
+length), area, end-of-line spacing, end-of-line keep-out and corner spacing
+are checked on the merged GDS metal, each at least as strictly as the LEF
+states it; a marker on a cut layer that meets the deck stays unclear, since
+the LEF's cut rules are not checked. The nets of every real or unclear
+marker lose their wires and are routed again by the ECO's scratch route,
+which holds every other net, around a keep-out on each such marker, with the
 markers along those nets recorded first less the real and unclear ones, so
-that a real marker which the new wires keep counts as new. After each
-route every marker along the rerouted nets that was not there before is
-classified again, and only those not in the GDS in that form may stand: the
-ECO route lets a marker stand where the GDS meets the deck, but sign-off's
-routing check holds the wires to the technology LEF's rules, which ask more
-(40 nm corner spacing on M4 where the deck asks 24), and it failed one such
-marker that the first repair of the 1.1 build had left. The nets of the
-other markers are routed again around keep-outs, three passes at most.
+that a real marker which the new wires keep counts as new. After each route
+every marker along the rerouted nets that was not there before is
+classified again, and only those not in the GDS in that form may stand, as
+in the ECO route; the nets of the others are routed again around keep-outs,
+three passes at most. The stage then compares every untouched net's wires
 with those before, and fails if a marker names no signal net or an
 untouched net changed. The final stage reads its database. The same checker
 and classification run again over the final database as an own check of

@@ -522,8 +522,9 @@ proc record_markers_before {names} {
 
 # Classify markers against a GDS of the block
 # The GDS is streamed from a DEF of the block as the final stage streams it, and scripts/router_markers.py gives each
-# marker a verdict from the shapes there and the deck's rule values: real, unclear, not in the GDS in that form, or
-# meeting the deck. Returns the verdicts in the markers' order. A classification that does not finish stops the run.
+# marker a verdict from the shapes there and the rule values of the deck and of the technology LEF: real, unclear,
+# not in the GDS in that form, or meeting both. Returns the verdicts in the markers' order. A classification that
+# does not finish stops the run.
 proc classify_markers {markers folder} {
   set report $folder/new_markers.rpt
   set handle [open $report w]
@@ -565,9 +566,8 @@ proc classify_markers {markers folder} {
 # corner of a held one. A marker on a changed net is new unless the same marker, by type, layer and box, was there
 # before the repair. Only the nets routed since the last check have new shapes, so only the tiles that their wires
 # cross are checked, for markers on any changed net. New markers are then classified against a GDS of the block, and
-# only the real and unclear ones are returned. The others join the record of earlier markers: on the detailed-routed
-# database of the 1.1 build the router itself had left 31 corner-spacing markers, all meeting the deck, and the
-# changed nets gain such markers at a like rate.
+# only those that the GDS does not have in that form may stand and join the record of earlier markers; every other
+# one, real, unclear or meeting the rules in the GDS, is returned to be routed again, as the repair stage does.
 proc check_changed_wires {names folder routed} {
   set new {}
   set kept 0
@@ -584,14 +584,14 @@ proc check_changed_wires {names folder routed} {
     foreach marker $new verdict [classify_markers $new $folder] {
       lassign $marker type nets layer x1 y1 x2 y2
       puts "eco route: $type on $layer between $nets at $x1 $y1 $x2 $y2: $verdict"
-      if {$verdict in {real unclear}} {
+      if {$verdict ne "not-in-GDS"} {
         lappend violations $marker
       } else {
         dict set ::eco_markers_before [list $type $layer $x1 $y1 $x2 $y2] $nets
       }
     }
   }
-  puts "eco route: [llength $new] new markers on changed nets, [llength $violations] of them real or unclear,\
+  puts "eco route: [llength $new] new markers on changed nets, [llength $violations] of them in the GDS,\
     $kept markers that were there before"
   return $violations
 }

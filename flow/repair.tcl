@@ -1,12 +1,11 @@
-# Loupe-AWB repair of the router's real markers on the ECO database
+# Loupe-AWB repair of the router's markers on the ECO database
 #
 # The detailed router ends with no violations of its own, but its checker, run afterwards over the whole die, finds
-# markers that the router left. Most lie on shapes that the GDS does not have in that form, or meet the kit's deck
-# (scripts/router_markers.py tells them apart). The rest are real: on the detailed-routed database of the 1.1 build,
-# six markers at three places, each a router patch a few nm long beside another net's via pad, which the deck's
-# parallel-run spacing rules on M4 and M5 flag. This stage runs the checker over the ECO database, classifies its
-# markers against a GDS streamed from it, and routes the nets of every real or unclear marker again around a
-# keep-out on the marker, with the ECO's scratch route, which holds every other net as it is. The stage fails where a marker cannot be tied to a net.
+# markers that the router left. scripts/router_markers.py classifies each against a GDS streamed from the database:
+# not in the GDS in that form, meeting the rules there (the deck's and the technology LEF's), real, or unclear. This
+# stage runs the checker over the ECO database, classifies its markers, and routes the nets of every real or unclear
+# marker again around a keep-out on the marker, with the ECO's scratch route, which holds every other net as it is.
+# The stage fails where a marker cannot be tied to a net.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_route.tcl
@@ -53,7 +52,8 @@ set failed [catch {
     --csv $folder/markers.csv --summary $folder/summary.csv 2>@1
 } classification]
 puts $classification
-if {![regexp -line {^MARKERS (PASS|FAIL) (\d+) markers: (\d+) real, \d+ not in GDS, \d+ meet the deck, (\d+) unclear$} \
+if {![regexp -line {^MARKERS (PASS|FAIL) (\d+) markers: (\d+) real, \d+ not in GDS, \d+ meet the deck and the LEF,\
+    (\d+) unclear$} \
     $classification -> outcome total real unclear] || ($outcome eq "PASS") != !$failed} {
   utl::error FLW 141 "The marker classification did not finish, see the log."
 }
@@ -95,13 +95,10 @@ if {[llength $repairs] != $real + $unclear} {
 # Route the marked nets again
 # The markers along those nets are recorded as the ECO route records them, less the real and unclear ones, so that
 # any of those that the new wires keep counts as new and is routed again. Each real or unclear marker's box is a
-# keep-out from the first route on, since the router would otherwise lay the same wire again.
-# The ECO route lets a new marker stand when the GDS meets the deck there. Sign-off's routing check holds the wires to
-# the technology LEF's rules, which ask more (40 nm corner spacing on M4, where the deck asks 24): on the first
-# repair of the 1.1 build it failed one corner-spacing marker on M4 that the repair's route had left as meeting the
-# deck. After each route, therefore, every marker along the rerouted nets that was not there before is classified
-# again, and only those not in the GDS in that form may stand; the nets of the rest are routed again around keep-outs,
-# three times at most.
+# keep-out from the first route on, since the router would otherwise lay the same wire again. After each route,
+# every marker along the rerouted nets that was not there before is classified again, and only those not in the GDS
+# in that form may stand, as in the ECO route; the nets of the rest are routed again around keep-outs, three times at
+# most.
 set names [dict keys $nets]
 set freed 0
 set ::eco_freed_nets {}

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Loupe-AWB router markers on the final database
 # Runs the router's own checker over the whole final database, tile by tile, and classifies each marker against the
-# final GDS with scripts/router_markers.py. Passes only with MARKERS PASS: no marker real or unclear. Arguments: the
-# build folder and the output folder.
+# final GDS with scripts/router_markers.py. Passes only with MARKERS PASS: no marker real or unclear. A marker may
+# stand only where the GDS does not have it in that form, or meets there both the deck's rules and the technology
+# LEF's, which sign-off's routing check applies. Arguments: the build folder and the output folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -35,11 +35,13 @@ step xsim-rtl scripts/xsim.sh --rtl
 
 # Own checks on broken inputs
 # The layout and scan checks are shown failing on a small generated design, the floorplan check's SRAM and outline
-# items on broken copies of the placed block, and the four-state run on the RTL and on the placed netlist.
+# items on broken copies of the placed block, the router-marker classification on a generated gap that meets the
+# deck and not the technology LEF, and the four-state run on the RTL and on the placed netlist.
 step check-selftest tests/checks/selftest.sh
 step floorplan-selftest tests/checks/floorplan_selftest.sh "$build"
 step scan-selftest tests/scan/selftest.sh
 step compare-wires-selftest tests/checks/compare_wires_selftest.sh
+step markers-lef-selftest tests/checks/markers_lef_selftest.sh
 step xsim-selftest tests/xsim/selftest.sh "$build/5_place.v"
 
 finish

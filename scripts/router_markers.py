@@ -156,6 +156,7 @@ class Layouts:
         self.top = cell
         self.dbu = self.gds.dbu
         self.deck_layers, self.values = read_deck(deck)
+        self.lef_rules = read_lef_rules(lefs[0])
         self.layer_cache = {}
         self.read_abstracts(lefs)
         self.abstract_cache = {}
@@ -344,6 +345,200 @@ def deck_checks(layouts, name, regions):
         below_name = "V%d.M%d.EN.1" % (level, level)
         checks.append((below_name, "enclosure", enclosure_errors(below, cut, value(below_name), projection)))
     return checks
+
+
+# Read the technology LEF's rules of each routing layer
+# Values in um as the LEF gives them: WIDTH, SPACING, AREA, the SPACINGTABLE's widths with the largest spacing of
+# each row (its first row stands for SPACING where the layer has none), and the LEF58
+# properties SPACING ... ENDOFLINE (end-of-line spacing), CORNERSPACING and EOLKEEPOUT. A routing layer that lacks
+# WIDTH or SPACING, or a property of these three that cannot be read, stops the run.
+def read_lef_rules(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(str(error))
+    text = re.sub(r"#[^\n]*", "", text)
+    rules = {}
+    for name, body in re.findall(r"^\s*LAYER (\w+)\s*$(.*?)^\s*END \1\s*$", text, re.M | re.S):
+        if not re.search(r"\bTYPE ROUTING\b", body):
+            continue
+        layer = {"eol": [], "corner": [], "keepout": []}
+        for key in ("WIDTH", "SPACING", "AREA"):
+            found = re.search(r"^\s*%s ([\d.]+) ;" % key, body, re.M)
+            if found:
+                layer[key.lower()] = float(found.group(1))
+        table = re.search(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH\s+([\d.\s]+?)((?:\s*WIDTH\s+[\d.\s]+)+);", body)
+        layer["table"] = []
+        if table:
+            for row in re.findall(r"WIDTH\s+([\d.]+)((?:\s+[\d.]+)+)", table.group(2)):
+                layer["table"].append((float(row[0]), max(float(value) for value in row[1].split())))
+        if "spacing" not in layer and layer["table"]:
+            layer["spacing"] = layer["table"][0][1]
+        if "width" not in layer or "spacing" not in layer:
+            fail("%s: layer %s has no WIDTH or SPACING" % (path, name))
+        for kind, value in re.findall(r'PROPERTY (LEF58_SPACING|LEF58_CORNERSPACING|LEF58_EOLKEEPOUT)\s*"([^"]*)"',
+                                      body):
+            for rule in [part.split() for part in value.split(";") if part.strip()]:
+                read_lef_property(path, name, kind, rule, layer)
+        rules[name.lower()] = layer
+    if not rules:
+        fail("no routing layer read from " + path)
+    return rules
+
+
+def read_lef_property(path, name, kind, words, layer):
+    def number(word):
+        try:
+            return float(word)
+        except ValueError:
+            fail("%s: layer %s: cannot read %s in %s" % (path, name, word, " ".join(words)))
+    text = " ".join(words)
+    if kind == "LEF58_SPACING" and "ENDOFLINE" in words:
+        index = words.index("ENDOFLINE")
+        within = words.index("WITHIN", index)
+        end = number(words[words.index("ENDTOEND") + 1]) if "ENDTOEND" in words else number(words[1])
+        layer["eol"].append({"space": number(words[1]), "width": number(words[index + 1]),
+                             "within": number(words[within + 1]), "end": end, "text": text})
+    elif kind == "LEF58_CORNERSPACING" and words[:2] == ["CORNERSPACING", "CONVEXCORNER"]:
+        pairs = [(number(words[k + 1]), number(words[k + 3])) for k in range(len(words))
+                 if words[k] == "WIDTH" and k + 3 < len(words) and words[k + 2] == "SPACING"]
+        if not pairs:
+            fail("%s: layer %s: no WIDTH and SPACING in %s" % (path, name, text))
+        layer["corner"].append({"space": max(space for width, space in pairs), "text": text})
+    elif kind == "LEF58_EOLKEEPOUT" and words[0] == "EOLKEEPOUT" and words[2] == "EXTENSION":
+        layer["keepout"].append({"width": number(words[1]), "backward": number(words[3]),
+                                 "side": number(words[4]), "forward": number(words[5]),
+                                 "corner_only": "CORNERONLY" in words, "text": text})
+    elif kind != "LEF58_SPACING":
+        fail("%s: layer %s: cannot read %s %s" % (path, name, kind, text))
+
+
+# Run the technology LEF's rules of a metal layer on a window
+# Sign-off's routing check runs the router's checker with the LEF's rules, which ask more than the deck in places
+# (M4 corner to corner 40 nm, where the deck asks 24), so a marker may stand as meeting the rules only where the GDS
+# meets both. Each rule is checked on the merged GDS metal, at least as strictly as the LEF states it: a condition
+# that narrows a rule (CORNERONLY's reach, PARALLELEDGE, the spacing table's run length) is left out, so that the rule
+# applies more widely, and corner spacing takes the largest of its spacing values. Same-net shapes that the GDS does
+# not merge count as separate shapes. Returns (rule, region or edge pairs) for each rule that the layer has.
+def lef_checks(layouts, name, metal, window):
+    layer = name.lower()
+    rules = layouts.lef_rules.get(layer)
+    if rules is None:
+        return None
+    nm = layouts.nm
+    um = lambda value: nm(value * 1000)
+    euclidian = db.Region.Euclidian
+    checks = [("LEF WIDTH %g" % rules["width"], metal.width_check(um(rules["width"])))]
+    spacing = [(0.0, rules["spacing"])] + rules["table"]
+    flagged = db.EdgePairs()
+    for width, space in spacing:
+        pairs = metal.isolated_check(um(space), False, euclidian)
+        if width > 0:
+            half = (um(width) - 1) // 2
+            wide = metal.sized(-half).sized(half)
+            pairs = db.EdgePairs([pair for pair in pairs.each()
+                                  if db.Edges([pair.first, pair.second]).interacting(wide).count() > 0])
+        flagged += pairs
+    checks.append(("LEF SPACING %s" % ", ".join("%g at width %g" % (space, width) for width, space in spacing),
+                   flagged))
+    if "area" in rules:
+        limit = int(round(rules["area"] / layouts.dbu ** 2))
+        border = db.Region(window) - db.Region(window.enlarged(-1, -1))
+        checks.append(("LEF AREA %g" % rules["area"], metal.with_area(0, limit, False).not_interacting(border)))
+    for rule in rules["corner"]:
+        corners = db.EdgePairs()
+        for pair in metal.isolated_check(um(rule["space"]), False, euclidian).each():
+            if not overlap(pair.first, pair.second, 0) and not overlap(pair.first, pair.second, 1):
+                corners.insert(pair)
+        checks.append(("LEF " + rule["text"], corners))
+    polygons = list(metal.each())
+    for rule in rules["eol"]:
+        found = db.Region()
+        for index, polygon in enumerate(polygons):
+            for edge, outward in line_ends(polygon, um(rule["width"])):
+                near = zone(edge, outward, um(rule["within"]), 0, um(rule["space"]))
+                far = zone(edge, outward, um(rule["within"]), 0, um(rule["end"]))
+                for other_index, other in enumerate(polygons):
+                    if other_index == index:
+                        continue
+                    if overlaps(other, near) or any(overlaps(db.Polygon(db.Box(end.p1, end.p2).enlarged(1, 1)), far)
+                                                    for end, out in line_ends(other, um(rule["width"]))
+                                                    if out == (-outward[0], -outward[1])):
+                        found.insert(near if overlaps(other, near) else far)
+        checks.append(("LEF " + rule["text"], found))
+    for rule in rules["keepout"]:
+        found = db.Region()
+        for index, polygon in enumerate(polygons):
+            for edge, outward in line_ends(polygon, um(rule["width"])):
+                keepout = zone(edge, outward, um(rule["side"]), um(rule["backward"]), um(rule["forward"]))
+                for other_index, other in enumerate(polygons):
+                    if other_index == index:
+                        continue
+                    if rule["corner_only"]:
+                        hit = any(keepout.contains(point) and not on_edge(keepout, point)
+                                  for point in other.each_point_hull())
+                    else:
+                        hit = overlaps(other, keepout)
+                    if hit:
+                        found.insert(keepout)
+        checks.append(("LEF " + rule["text"], found))
+    return checks
+
+
+# Tell whether two edges' extents overlap along an axis (0 for x, 1 for y) by more than a point
+def overlap(first, second, axis):
+    low = max(min(first.p1.x, first.p2.x), min(second.p1.x, second.p2.x)) if axis == 0 else \
+        max(min(first.p1.y, first.p2.y), min(second.p1.y, second.p2.y))
+    high = min(max(first.p1.x, first.p2.x), max(second.p1.x, second.p2.x)) if axis == 0 else \
+        min(max(first.p1.y, first.p2.y), max(second.p1.y, second.p2.y))
+    return high > low
+
+
+# List a polygon's line ends: edges shorter than the end-of-line width between two convex corners, each with its
+# outward direction. Hull points run clockwise, so the inside lies to the right of each edge.
+def line_ends(polygon, width):
+    points = list(polygon.each_point_hull())
+    count = len(points)
+    ends = []
+    for k in range(count):
+        before, start, end, after = points[k - 1], points[k], points[(k + 1) % count], points[(k + 2) % count]
+        if (end - start).length() >= width or (end - start).length() == 0:
+            continue
+        if cross(start - before, end - start) < 0 and cross(end - start, after - end) < 0:
+            direction = end - start
+            length = direction.length()
+            outward = (int(round(-direction.y / length)), int(round(direction.x / length)))
+            ends.append((db.Edge(start, end), outward))
+    return ends
+
+
+def cross(first, second):
+    return first.x * second.y - first.y * second.x
+
+
+# The box in front of a line end: along the edge widened by side on both ends, from backward behind it to forward
+# beyond it
+def zone(edge, outward, side, backward, forward):
+    x1, x2 = sorted((edge.p1.x, edge.p2.x))
+    y1, y2 = sorted((edge.p1.y, edge.p2.y))
+    if outward[0] != 0:
+        x = edge.p1.x
+        near, far = (x - outward[0] * backward, x + outward[0] * forward)
+        return db.Box(min(near, far), y1 - side, max(near, far), y2 + side)
+    y = edge.p1.y
+    near, far = (y - outward[1] * backward, y + outward[1] * forward)
+    return db.Box(x1 - side, min(near, far), x2 + side, max(near, far))
+
+
+def overlaps(polygon, box):
+    if box.empty() or box.width() == 0 or box.height() == 0:
+        return False
+    return not (db.Region(polygon) & db.Region(box)).is_empty()
+
+
+def on_edge(box, point):
+    return point.x in (box.left, box.right) or point.y in (box.bottom, box.top)
 
 
 # Select the polygons below the deck's area
@@ -577,6 +772,15 @@ def deck_values(layouts, layer, kind):
                      if pattern.match(rule))
 
 
+# List the technology LEF's values of one metal layer
+def lef_values(layouts, layer):
+    rules = layouts.lef_rules.get(layer.lower())
+    if not rules:
+        return "none"
+    return "; ".join(["WIDTH %g, SPACING %g" % (rules["width"], rules["spacing"])] +
+                     [rule["text"] for kind in ("eol", "corner", "keepout") for rule in rules[kind]])
+
+
 def family(marker):
     if marker.kind in SHORT_TYPES:
         return "short"
@@ -708,17 +912,39 @@ def classify(layouts, marker, margin):
                                                         shapes_at(layouts, layer, probe_box, sources))
         return
     if kind in families:
+        if re.match(r"^v\d$", layer.lower()):
+            marker.key = "no LEF check for %s on %s" % (marker.kind, layer)
+            marker.reason = "the GDS meets the deck at the box, gap %s nm (deck %s), and the LEF's cut rules are " \
+                "not checked here; shapes at the box: %s" % (marker.gap or "n/a", deck_values(layouts, layer, kind),
+                                                            shapes_at(layouts, layer, probe_box, sources))
+            return
+        lef = lef_checks(layouts, layer, metal, window)
+        if lef is None:
+            marker.key = "layer %s not in the LEF" % layer
+            marker.reason = "the technology LEF has no routing layer %s" % layer
+            return
+        broken = [rule for rule, result in lef if touches(result, probe)]
+        if broken:
+            marker.verdict = "real"
+            marker.key = "GDS meets the deck, not the LEF"
+            marker.reason = "no %s check of the deck flags the GDS at the box (deck %s), but the technology " \
+                "LEF's %s does, gap %s nm; shapes at the box: %s" % (
+                    layer, deck_values(layouts, layer, kind), "; ".join(broken), marker.gap or "n/a",
+                    shapes_at(layouts, layer, probe_box, sources))
+            marker.rules = " ".join(flagged + ["LEF"])
+            return
         differs = [source for source in sources if source.master
                    and not (source.abstract ^ source.layout).interacting(probe.sized(layouts.nm(40))).is_empty()]
         marker.verdict = "meets-rule"
         if differs:
-            marker.key = "GDS meets the deck, abstract of %s differs" % " ".join(sorted({source.master
-                                                                                         for source in differs}))
+            marker.key = "GDS meets the deck and the LEF, abstract of %s differs" % " ".join(
+                sorted({source.master for source in differs}))
         else:
-            marker.key = "GDS meets the deck"
-        marker.reason = "no %s check of the deck flags the GDS at the box, gap %s nm (deck %s); shapes at the " \
-            "box: %s" % (layer, marker.gap or "n/a", deck_values(layouts, layer, kind),
-                         shapes_at(layouts, layer, probe_box, sources))
+            marker.key = "GDS meets the deck and the LEF"
+        marker.reason = "no %s check of the deck or of the technology LEF flags the GDS at the box, gap %s nm " \
+            "(deck %s; LEF %s); shapes at the box: %s" % (layer, marker.gap or "n/a",
+                                                        deck_values(layouts, layer, kind), lef_values(layouts, layer),
+                                                        shapes_at(layouts, layer, probe_box, sources))
         return
     marker.key = "no deck check for %s on %s" % (marker.kind, layer)
     marker.reason = "the deck's translated checks of %s cover %s, not %s" % (
@@ -827,7 +1053,7 @@ def main():
 
     # Report the outcome
     verdicts = collections.Counter(marker.verdict for marker in markers)
-    line = "%d markers: %d real, %d not in GDS, %d meet the deck, %d unclear" % (
+    line = "%d markers: %d real, %d not in GDS, %d meet the deck and the LEF, %d unclear" % (
         len(markers), verdicts["real"], verdicts["not-in-GDS"], verdicts["meets-rule"], verdicts["unclear"])
     print("markers: done in %.0f s" % (time.time() - start))
     if verdicts["real"] or verdicts["unclear"]:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Loupe-AWB bad layout for the router-marker classification's self-test
 #
-# Takes the first marker that the classification found to meet the deck between two nets, and moves the first net's
+# Takes the first marker that the classification found to meet the rules between two nets, and moves the first net's
 # shape at the marker 6 nm towards the second net's shape, so that the gap falls below the layer's least spacing.
 # Writes the GDS with that one shape moved and prints the marker's number.
 
@@ -59,4 +59,4 @@ for row in csv.DictReader(open(table)):
     print("markers_bad: marker %s, %s shape %s of net %s moved by %s towards net %s" % (
         row["marker"], row["layer"], first.to_dtype(dbu), nets[0], vector.to_dtype(dbu), nets[1]))
     sys.exit(0)
-fail("no marker between two nets meets the deck with one shape of the first net at it")
+fail("no marker between two nets meets the rules with one shape of the first net at it")

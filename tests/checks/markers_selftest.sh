@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Router-marker classification on bad inputs
 # Takes the final GDS and the checker's report and table that scripts/check_markers.sh wrote, and gives the
-# classification a GDS with one shape moved 6 nm towards another net at a marker that met the deck, a report with
+# classification a GDS with one shape moved 6 nm towards another net at a marker that met the rules, a report with
 # a line it cannot read, and a GDS that does not exist. Each must end in MARKERS FAIL; the moved one with that
-# marker found real. Arguments: the build folder and the check's output folder.
+# marker found real. Then runs tests/checks/markers_lef_selftest.sh, whose generated corner-spacing gap meets the
+# deck but not the technology LEF and must be found real. Arguments: the build folder and the check's output
+# folder.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -57,6 +59,12 @@ if classify "$markers/markers.rpt" "$work/missing.gds" "$work/missing.csv" "$wor
     failed=1
 else
     echo "selftest: missing GDS: failed as it must: $(tail -1 "$work/missing.log")"
+fi
+
+# A gap that meets the deck and not the LEF
+if ! CHECK_WORK="$work" tests/checks/markers_lef_selftest.sh; then
+    echo "selftest: LEF case: the classification did not fail and pass as it must"
+    failed=1
 fi
 
 [ $failed -eq 0 ] && echo "selftest: PASS" || echo "selftest: FAIL"
