@@ -697,7 +697,8 @@ deck's checks pass any gap between wires on adjacent tracks). The LEF's
 width, spacing (with the spacing table's wide-metal values at any run
 length), area, end-of-line spacing, end-of-line keep-out and corner spacing
 are checked on the merged GDS metal, each at least as strictly as the LEF
-states it; a marker on a cut layer that meets the deck stays unclear, since
+states it, with end-of-line spacing measured to the edges that face the line
+end, as the router measures it; a marker on a cut layer that meets the deck stays unclear, since
 the LEF's cut rules are not checked. The nets of every real or unclear
 marker lose their wires and are routed again by the ECO's scratch route,
 which holds every other net, around a keep-out on each such marker, with the

@@ -419,8 +419,10 @@ def read_lef_property(path, name, kind, words, layer):
 # (M4 corner to corner 40 nm, where the deck asks 24), so a marker may stand as meeting the rules only where the GDS
 # meets both. Each rule is checked on the merged GDS metal, at least as strictly as the LEF states it: a condition
 # that narrows a rule (CORNERONLY's reach, PARALLELEDGE, the spacing table's run length) is left out, so that the rule
-# applies more widely, and corner spacing takes the largest of its spacing values. Same-net shapes that the GDS does
-# not merge count as separate shapes. Returns (rule, region or edge pairs) for each rule that the layer has.
+# applies more widely, and corner spacing takes the largest of its spacing values. End-of-line spacing is measured,
+# as the router measures it, to the edges of other shapes that face the line end in the region ahead of it, and
+# end-to-end spacing where that edge is itself a line end. Same-net shapes that the GDS does not merge count as
+# separate shapes. Returns (rule, region or edge pairs) for each rule that the layer has.
 def lef_checks(layouts, name, metal, window):
     layer = name.lower()
     rules = layouts.lef_rules.get(layer)
@@ -457,15 +459,18 @@ def lef_checks(layouts, name, metal, window):
         found = db.Region()
         for index, polygon in enumerate(polygons):
             for edge, outward in line_ends(polygon, um(rule["width"])):
-                near = zone(edge, outward, um(rule["within"]), 0, um(rule["space"]))
-                far = zone(edge, outward, um(rule["within"]), 0, um(rule["end"]))
+                facing_out = (-outward[0], -outward[1])
                 for other_index, other in enumerate(polygons):
                     if other_index == index:
                         continue
-                    if overlaps(other, near) or any(overlaps(db.Polygon(db.Box(end.p1, end.p2).enlarged(1, 1)), far)
-                                                    for end, out in line_ends(other, um(rule["width"]))
-                                                    if out == (-outward[0], -outward[1])):
-                        found.insert(near if overlaps(other, near) else far)
+                    ends = {edge_key(end) for end, out in line_ends(other, um(rule["width"]))}
+                    for facing, out in outward_edges(other):
+                        if out != facing_out:
+                            continue
+                        depth = um(rule["end"]) if edge_key(facing) in ends else um(rule["space"])
+                        box = zone(edge, outward, um(rule["within"]), 0, depth)
+                        if edge_inside(facing, box):
+                            found.insert(box)
         checks.append(("LEF " + rule["text"], found))
     for rule in rules["keepout"]:
         found = db.Region()
@@ -511,6 +516,34 @@ def line_ends(polygon, width):
             outward = (int(round(-direction.y / length)), int(round(direction.x / length)))
             ends.append((db.Edge(start, end), outward))
     return ends
+
+
+# List a polygon's hull edges, each with its outward direction
+def outward_edges(polygon):
+    points = list(polygon.each_point_hull())
+    edges = []
+    for k in range(len(points)):
+        start, end = points[k], points[(k + 1) % len(points)]
+        direction = end - start
+        length = direction.length()
+        if length:
+            edges.append((db.Edge(start, end), (int(round(-direction.y / length)), int(round(direction.x / length)))))
+    return edges
+
+
+def edge_key(edge):
+    return tuple(sorted([(edge.p1.x, edge.p1.y), (edge.p2.x, edge.p2.y)]))
+
+
+# Tell whether an edge runs inside a box, off its border, over more than a point
+def edge_inside(edge, box):
+    x1, x2 = sorted((edge.p1.x, edge.p2.x))
+    y1, y2 = sorted((edge.p1.y, edge.p2.y))
+    if x1 == x2:
+        return box.left < x1 < box.right and max(y1, box.bottom) < min(y2, box.top)
+    if y1 == y2:
+        return box.bottom < y1 < box.top and max(x1, box.left) < min(x2, box.right)
+    return False
 
 
 def cross(first, second):
