@@ -70,7 +70,8 @@ while {[gets $handle line] >= 0} {
     continue
   }
   set marker_nets {}
-  foreach source $sources {
+  # The sources are split at spaces, not read as a Tcl list, which would drop the backslashes of escaped names
+  foreach source [split $sources " "] {
     if {![regexp {^net:(.+)$} $source -> name]} {
       continue
     }
