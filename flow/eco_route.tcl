@@ -618,6 +618,7 @@ proc prepare_reroute {names violations keepouts_name} {
       }
     }
     lappend keepouts [marker_keepout $violation]
+    dict set ::eco_keepout_nets [marker_keepout $violation] $nets
   }
   foreach name [dict keys $reroute] {
     set wire [[$block findNet $name] getWire]
@@ -667,6 +668,61 @@ proc free_marked_nets {report} {
   return [dict keys $nets]
 }
 
+# Keep-outs that the router cannot keep clear of
+# A keep-out over the only access to a pin makes the router run its wire into it, which its checker reports as a
+# marker against an obstruction, and routing the same nets again around the same keep-outs repeats it. Each keep-out
+# that such a marker touches on its layer is dropped for the rest of the run, and the held nets of the marker that
+# made it are freed, so that the next route can move the held wire instead. Returns the nets freed.
+set ::eco_keepout_nets {}
+set ::eco_dropped_keepouts {}
+proc drop_blocking_keepouts {report keepouts_name} {
+  upvar 1 $keepouts_name keepouts
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set freed {}
+  for {set k 0} {$k < [llength $lines]} {incr k} {
+    if {![string match "violation type:*" [lindex $lines $k]] || \
+        ![string match "*obstruction:*" [lindex $lines [expr {$k + 1}]]]} {
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        [lindex $lines [expr {$k + 2}]] -> x1 y1 x2 y2 layer]} {
+      utl::error FLW 150 "Cannot read the router's marker: [lindex $lines [expr {$k + 2}]]"
+    }
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+    set kept {}
+    foreach keepout $keepouts {
+      lassign $keepout keepout_layer kx1 ky1 kx2 ky2
+      if {$keepout_layer eq $layer && $kx1 <= [lindex $box 2] && [lindex $box 0] <= $kx2 && \
+          $ky1 <= [lindex $box 3] && [lindex $box 1] <= $ky2} {
+        lappend ::eco_dropped_keepouts $keepout
+        set nets [expr {[dict exists $::eco_keepout_nets $keepout] ? [dict get $::eco_keepout_nets $keepout] : {}}]
+        puts "eco route: keep-out $keepout blocks the router, dropped; its marker's nets: $nets"
+        foreach name $nets {
+          set net [$block findNet $name]
+          if {$net eq "NULL" || [$net isSpecial] || $name in $::eco_touched_names || $name in $freed} {
+            continue
+          }
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          if {$name ni $::eco_freed_nets} {
+            lappend ::eco_freed_nets $name
+          }
+          lappend freed $name
+        }
+      } else {
+        lappend kept $keepout
+      }
+    }
+    set keepouts $kept
+  }
+  return $freed
+}
+
 # Route the changed nets and keep every other wire
 # The detailed router on the routed database walks the whole die, reports violations between unchanged nets that
 # sign-off does not see, and moves their wires. The changed nets are therefore routed in a second OpenROAD session
@@ -689,12 +745,14 @@ proc route_changed_nets {names {keepouts {}}} {
   set attempts 6
   set unchecked {}
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set keepouts [lmap keepout $keepouts {if {$keepout in $::eco_dropped_keepouts} continue; set keepout}]
     write_route_scratch $route $folder $keepouts
     exec openroad -no_splash -threads $::env(THREADS) -exit << $commands >@ stdout 2>@ stderr
     set markers [splice_routed_wires $folder]
     set unchecked [lsort -unique [concat $unchecked $route]]
     if {$markers > 0} {
       set route [free_marked_nets $folder/drc.rpt]
+      set route [lsort -unique [concat $route [drop_blocking_keepouts $folder/drc.rpt keepouts]]]
       set names [lsort -unique [concat $names $route]]
       puts "eco route: attempt $attempt left $markers router markers, routing [llength $route] nets again with\
         [llength $::eco_freed_nets] held nets freed"

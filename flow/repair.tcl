@@ -86,6 +86,7 @@ while {[gets $handle line] >= 0} {
     utl::error FLW 143 "Marker $number ($type on $layer, $verdict) names no signal net and cannot be repaired."
   }
   lappend repairs [list $type $layer $x1 $y1 $x2 $y2]
+  dict set ::eco_keepout_nets [marker_keepout [list $type {} $layer $x1 $y1 $x2 $y2]] $marker_nets
   puts "repair: marker $number, $verdict, $type on $layer at $x1 $y1 $x2 $y2, $class $rules, nets $marker_nets"
 }
 close $handle
@@ -166,6 +167,7 @@ if {[llength $names]} {
         }
       }
       lappend keepouts [marker_keepout $marker]
+      dict set ::eco_keepout_nets [marker_keepout $marker] [lindex $marker 1]
     }
     set route [dict keys $route]
     foreach name $route {
