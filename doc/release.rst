@@ -1,6 +1,89 @@
 Loupe-AWB release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit e45367f. On that commit ``make signoff`` ran all
+17 of its steps to a pass, among them the sign-off run, ``SIGNOFF PASS
+loupe_awb: 29 passed``, and the router-marker check over the final
+database held to the deck and the technology LEF; ``signoff run
+signoff/loupe_awb.toml --release`` on the same build ended ``SIGNOFF PASS
+loupe_awb: 29 passed``.
+
+Its build ran from an empty folder on a clean checkout, on a machine with no
+database of an earlier build (``runs/11_release_1_2.rst``): ``make route``
+on commit 19bb3ba built every stage through detailed routing, and ``make
+signoff`` went on in the same folder with the commits of this release,
+which change no input of a stage before the ECO, so those stages kept their
+databases. The ECO and the repair stage each ran three times in that
+folder; the figures come from the last run of each, and the record gives
+every run.
+
+=========================  ==================================================
+Item                       State
+=========================  ==================================================
+RTL                        frozen at commit cf6b642, K = 2 (as 1.0)
+Outline                    178.518 x 119.012 um die, six SRAMs on the north
+                           edge
+Function                   bit-exact with the model, 850 Mpix/s, 31 cycles
+                           of latency, 99.9% line and 98.5% branch coverage
+Setup                      met in every mode and corner, +6.8 ps at SS
+Hold                       met in every mode and corner, +5.4 ps at FF
+Slew and capacitance       within limits; clock pins 40.3 ps at TT
+Static drop                VDD 2.04%, VSS 1.71% with the feed model of the
+                           integration notes
+Routing, LVS               clean
+DRC                        clean on the run's 44 windows and in two seeded
+                           draws, 92 distinct windows of 216
+Router markers             none real by the project's classification, held
+                           to the deck and the technology LEF
+Power                      37.2 mW on the sustained workload
+Hand-off views             GDS, abstract LEF, netlist, SPEF, SDC of both
+                           modes, and a max and a min Liberty view at SS and
+                           at FF
+=========================  ==================================================
+
+What changed since 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The classification of the router's markers holds the GDS to the
+  technology LEF's rules as well as the deck's: width, spacing with the
+  spacing table, area, end-of-line spacing, end-of-line keep-out and corner
+  spacing. A marker meets the rules only where both pass, since sign-off's
+  routing check applies the LEF, which asks 40 nm from corner to corner on
+  M4 where the deck's checks pass any gap between wires on adjacent tracks.
+- The ECO route lets a new marker stand only where the GDS does not have it
+  in that form, as the repair stage does.
+- A keep-out that the router runs its wire into is dropped and the held
+  nets of its marker freed, so that the ECO route and the repair stage do
+  not repeat the same blocked route.
+- The repair stage reads marker sources with escaped net names.
+- ``tests/checks/markers_lef_selftest.sh`` gives the classification a
+  corner-spacing gap that meets the deck and not the LEF; it runs in CI and
+  in ``make signoff``.
+- The specification and the interface state the logarithm's accuracy, the
+  effect of a GRID write that ``rst_n`` meets after its hand-over, and six
+  rules they had left open. The RTL, the constraints and the flow stages
+  before the ECO are those of 1.1.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+- No single run of ``make signoff`` went from the empty folder to the end:
+  the stages through detailed routing came from ``make route`` in the same
+  folder, and the ECO and the repair stage ran again after fixes.
+- The repair stage's route converged at the sixth and last attempt that it
+  allows on this build.
+- DRC on the 124 windows of 216 that neither the sign-off run nor the two
+  seeded draws reached.
+- The views are measured with an ideal edge at the clock ports, and the
+  SRAMs' timing at SS and FF is an estimate from their typical model.
+- The classification of the router's markers is the project's own analysis
+  of the GDS around each marker with the rule values of the deck and of the
+  technology LEF's metal rules, not a run of the deck or of sign-off's
+  checker on those places.
+
 Release 1.1
 -----------
 

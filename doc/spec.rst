@@ -668,7 +668,11 @@ New markers are then classified against a GDS streamed from the block
 have in that form may stand. A net with any other marker is routed again
 around a keep-out on the marker, six times at most. The held net of a marker
 is not freed: routed again with the changed one, the freed nets came back
-with more markers against other held nets than they had cleared.
+with more markers against other held nets than they had cleared. The one
+exception is a keep-out that the router runs its wire into, as over the
+only access to a pin: it is dropped for the rest of the run, and the held
+nets of the marker that made it are freed, so that the next route can move
+the held wire.
 After the first route, each check covers only the tiles of the
 nets routed since the last check, since no other wire has changed. The
 round then compares every

@@ -311,3 +311,25 @@ each mode at every corner.
      - 0 routing, 0 DRC
      - 53,311
      - 7,597 (cells only)
+   * - Release 1.2 build from an empty folder (``11_release_1_2.rst``)
+     - 19bb3ba
+     - 2
+     - detailed route, 1 h 25 min at 12 threads
+     - +8.5 at global routing
+     - --
+     - +10.0 at global routing
+     - 0
+     - 0 router markers (562 from the checker afterwards: 9 real)
+     - --
+     - --
+   * - Release 1.2 build, ECO, marker repair, sign-off and release runs (``11_release_1_2.rst``)
+     - e45367f
+     - 2
+     - sign-off, extracted; ``SIGNOFF PASS``, release run ``SIGNOFF PASS``
+     - +6.8
+     - 0
+     - +5.4 func and shift
+     - --
+     - 0 routing, 0 DRC
+     - 53,357
+     - 7,601 (cells only)

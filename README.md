@@ -19,59 +19,54 @@ is in [doc/release.rst](doc/release.rst).
 
 ## Status
 
-Release 1.1 is the signed-off release, declared on commit e062c7b. On
-commit 572ae65, `make signoff` ran the sign-off command to `SIGNOFF PASS
-loupe_awb: 28 passed`, and `signoff run signoff/loupe_awb.toml --release`
-on the same build ended `SIGNOFF PASS loupe_awb: 29 passed`. Of the 17 steps
-of `make signoff`, 16 passed and one own step failed: the rehearsal's
-self-test, which counted the registers with no path ("none") as setup
-differences. Commit e062c7b corrects that count, and the self-test then
-passed alone on the same build (148 output registers differ in hold, 0 in
-setup, at both corners); no other step was run again. Release 1.0 (commit
-181eb0a, [runs/09_rebuild.rst](runs/09_rebuild.rst)) stays as it was
+Release 1.2 is the signed-off release, declared on commit e45367f. On that
+commit `make signoff` ran every one of its 17 steps to a pass, its sign-off
+run ending `SIGNOFF PASS loupe_awb: 29 passed`, and `signoff run
+signoff/loupe_awb.toml --release` on the same build ended `SIGNOFF PASS loupe_awb: 29 passed`.
+Releases 1.0 (commit 181eb0a) and 1.1 (commit e062c7b) stay as they were
 declared.
 
-Release 1.1's build ran from an empty build folder on a clean checkout:
-commit 4bf60b1 built every stage through detailed routing there. Its ECO
-then stopped on one router marker (FLW-0136). With the ECO route fixed
-(commit cafd81c) and a new stage that repairs the router's real markers
-(commit 572ae65), `make signoff` went on in the same folder from the ECO;
-the stages before it kept their databases, since none of their inputs
-changed. The run record is [runs/10_release_1_1.rst](runs/10_release_1_1.rst)
-and the release note [doc/release.rst](doc/release.rst).
+Release 1.2's build ran from an empty folder on a clean checkout, on a
+machine that held no database of an earlier build: `make route` on commit
+19bb3ba built every stage through detailed routing, and `make signoff` went
+on in the same folder with this release's commits, which change no input of
+a stage before the ECO, so those stages kept their databases. The ECO ran
+three times and the marker repair three times in that folder; the figures
+come from the last run of each. The run record is
+[runs/11_release_1_2.rst](runs/11_release_1_2.rst) and the release note
+[doc/release.rst](doc/release.rst).
 
-Figures come from the sign-off run of `make signoff` on commit 572ae65 on
-that build: synthesis, placement, clock trees and global routing at 8
-threads, detailed routing at 12, ECO, marker repair, final stages and views
-at 8.
+Figures come from `make signoff` on commit e45367f on that build:
+synthesis, placement, clock trees and global routing at 8 threads, detailed
+routing at 12, ECO, marker repair, final stages and views at 8.
 
 | Target | Bar | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, 572ae65 |
-| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, 572ae65 |
+| Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, e45367f |
+| Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, e45367f |
 | Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 572ae65, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 572ae65 |
-| Placed cells | about 50,000 | 53,311 after routing (48,868 synthesized) | sign-off `size`, 572ae65 |
-| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, 572ae65 |
-| Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.8 ps, extracted, every mode met | sign-off `slack`, 572ae65 |
-| Hold at SS, TT and FF | no negative slack | +5.3 ps (func and shift at FF); shift +8.5 ps at SS, +11.0 ps at TT | sign-off `slack`, 572ae65 |
-| Slew, capacitance, fanout | within limits | worst slew 300 ps at SS (limit 320), worst capacitance 17.71 fF (limit 23.04) | sign-off `electrical`, 572ae65 |
-| Clock-pin slew at TT | at most 60 ps | 39.3 ps | sign-off `clocks`, 572ae65 |
-| Port skew at SS | at most 58.8 ps (clk) | 57.3 ps (clk), 4.4 ps (axi_clk) | sign-off `clocks`, 572ae65 |
-| Horizontal loop slack | reported, no exception | +291 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, 572ae65 |
-| Clock trees within 30 ps | means within 30 ps | axi_clk mean 4.6 ps ahead of clk at SS; clk skew 142.5 ps, axi_clk 10.0 ps | `scripts/check_clock_trees.tcl`, 572ae65 |
-| SLVT share | at most 32% | 16.2% of 53,311 cells | `scripts/check_floorplan.tcl`, 572ae65 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, e45367f, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, e45367f |
+| Placed cells | about 50,000 | 53,357 after routing (48,868 synthesized) | sign-off `size`, e45367f |
+| Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, e45367f |
+| Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.8 ps, extracted, every mode met | sign-off `slack`, e45367f |
+| Hold at SS, TT and FF | no negative slack | +5.4 ps (func and shift at FF); shift +7.9 ps at SS, +7.3 ps at TT | sign-off `slack`, e45367f |
+| Slew, capacitance, fanout | within limits | worst slew 276 ps at SS (limit 320), worst capacitance 16.64 fF (limit 23.04) | sign-off `electrical`, e45367f |
+| Clock-pin slew at TT | at most 60 ps | 40.3 ps | sign-off `clocks`, e45367f |
+| Port skew at SS | at most 58.8 ps (clk) | 51.8 ps (clk), 5.0 ps (axi_clk) | sign-off `clocks`, e45367f |
+| Horizontal loop slack | reported, no exception | +283 ps at SS with the sign-off parasitics | `scripts/loop_slack.tcl`, e45367f |
+| Clock trees within 30 ps | means within 30 ps | axi_clk mean 11.1 ps ahead of clk at SS; clk skew 134.2 ps, axi_clk 10.7 ps | `scripts/check_clock_trees.tcl`, e45367f |
+| SLVT share | at most 32% | 16.1% of 53,357 cells | `scripts/check_floorplan.tcl`, e45367f |
 | Starting utilization | 53% | 53.01% | `scripts/check_floorplan.tcl` |
 | Outline | 3:2 rectangle | 178.518 x 119.012 um | `scripts/check_floorplan.tcl` |
-| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, 572ae65 |
-| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,050 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, 572ae65 |
-| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, 572ae65 |
-| Routing, DRC, LVS | clean | routing (0 router markers by sign-off's check), DRC on the run's 44 of 216 windows, and LVS pass | sign-off `routing`, `drc`, `lvs`, 572ae65 |
-| Router markers, own check | no real or unclear marker | 518 markers on the final database: 0 real, 466 not in the GDS in that form, 52 meeting the deck | `scripts/check_markers.sh`, 572ae65 |
-| Timing views against the block | every port within 2 ps at SS and FF | all 1,176 comparisons at SS and at FF within 0.16 ps and 0.22 ps; two-instance rehearsal: 342 boundary registers within 0.93 ps at both corners, 30 with no path | `make check-views`, `scripts/rehearse_top.sh`, 572ae65 |
-| Static IR drop | at most 3% per rail | VDD 2.05%, VSS 1.71% | sign-off `ir`, 572ae65 |
-| Power, workload | reported | 37.1 mW (the SRAMs' share an estimate) | sign-off `power`, 572ae65 |
+| Scan chains | 24 chains within one flop | 24 chains of 288 to 289, reordered by clock leaf; shift passes through all on the final netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh`, e45367f |
+| Reserved M7 tracks | no block wire on them | none on the 930 reserved tracks; abstract clean with all 4,183 block M7 shapes covered | `scripts/check_reserved_tracks.tcl`, `scripts/check_abstract.py`, e45367f |
+| Unknown control outputs after reset | none | none on the final netlist | `scripts/xsim.sh`, e45367f |
+| Routing, DRC, LVS | clean | routing (0 router markers by sign-off's check), DRC on the run's 44 of 216 windows and on two seeded draws (seeds 15, 16; 92 distinct windows in all), and LVS pass | sign-off `routing`, `drc`, `lvs`, e45367f |
+| Router markers, own check | no real or unclear marker, held to the deck and the technology LEF | 558 markers on the final database: 0 real, 505 not in the GDS in that form, 53 meeting the deck and the LEF | `scripts/check_markers.sh`, e45367f |
+| Timing views against the block | every port within 2 ps at SS and FF | all 1,176 comparisons at SS and at FF within 2.0 ps; two-instance rehearsal: 342 boundary registers within 0.86 ps at both corners, 30 with no path | `make check-views`, `scripts/rehearse_top.sh`, e45367f |
+| Static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.71% | sign-off `ir`, e45367f |
+| Power, workload | reported | 37.2 mW (the SRAMs' share an estimate) | sign-off `power`, e45367f |
 
 Closed: the specification, interface, integration notes and review table;
 the reference model; the complete RTL, frozen; the testbench with coverage
@@ -80,20 +75,68 @@ to GDS with scan stitching and reordering, clock trees, routing, an ECO that
 adds cells and reroutes only what it changed, a repair of the router's real
 markers, and the hand-off views (`make views`) with a real abstract and a
 max and a min Liberty view per corner; the project's own checks, each shown
-to fail on a broken input; CI (16 steps, 2,252 s on a clean checkout of
-commit 572ae65 with an empty home folder, at the lowest priority beside the
-marker repair); sign-off; releases 1.0 and 1.1.
+to fail on a broken input, the router-marker classification among them on
+a gap that meets the deck and not the technology LEF; CI (17 steps, 974 s
+on a clean checkout of commit 758ff90 with an empty home folder, at the
+lowest priority beside the ECO; later commits change only flow stages and
+documents that CI does not run); sign-off; releases 1.0, 1.1 and 1.2.
 
-Open: no sign-off item. Not done for release 1.1: one uninterrupted run of
-`make signoff` from an empty folder (the build's ECO stopped once, and the
-run resumed from the ECO after the fix, as above; a whole run takes about
-eight hours here), and DRC draws beyond the sign-off run's 44 of 216
-windows on its GDS (two draws were started and stopped unfinished). Known
-limits, none of which the sign-off command judges: the SRAM models are
-typical-only, so their timing at SS and FF and their power are estimates;
-the views are measured with an ideal edge at the clock ports; the
-classification of the router's markers is the project's own analysis of the
-GDS with the deck's rule values, not a run of the deck on those places.
+Open: no sign-off item. Not done for release 1.2: one uninterrupted run of
+`make signoff` from an empty folder (the stages through detailed routing
+came from `make route` in the same folder, and the ECO and the repair ran
+again there after fixes, as above), and DRC on the 124 of the die's 216
+windows that no draw reached (the sign-off run and two seeded draws, 15 and
+16, covered 92 distinct windows, all clean). Known limits, none of
+which the sign-off command judges: the SRAM models are typical-only, so
+their timing at SS and FF and their power are estimates; the views are
+measured with an ideal edge at the clock ports; the classification of the
+router's markers is the project's own analysis of the GDS with the rule
+values of the deck and of the technology LEF, not a run of the deck or of
+sign-off's checker on those places, and it checks the LEF's metal rules
+only (a cut-layer marker that meets the deck counts as unclear); the repair
+of this build converged at the sixth and last attempt that its route allows.
+
+### Release 1.2
+
+The changes since 1.1:
+
+- The router-marker classification holds the GDS to the technology LEF's
+  rules as well as the deck's (width, spacing with its table, area,
+  end-of-line spacing and keep-out, corner spacing), since sign-off's
+  routing check applies the LEF; the ECO route lets a new marker stand only
+  where the GDS does not have it in that form, as the repair stage does;
+  the final marker check uses the same classification
+  (specification, sections Routed-design ECO and Router-marker repair).
+- A keep-out that the router runs its wire into is dropped, and the held
+  nets of the marker that made it are freed.
+- The repair stage reads escaped net names in marker sources.
+- New self-test `tests/checks/markers_lef_selftest.sh`, in CI and in `make
+  signoff`: the classification of release 1.1 passes its corner-spacing gap
+  of 26 nm on M4, and this one fails it.
+- The specification and the interface correct the stated accuracy of the
+  logarithm and the effect of a GRID write that `rst_n` meets after its
+  hand-over, and state six rules they had left open.
+
+The stages of the release build took, at the thread counts that the
+Makefile pins (run record, section Build from an empty folder):
+
+| Stage | Threads | Time |
+| --- | --- | --- |
+| synthesis | 1 (Yosys) | 1 min 15 s |
+| floorplan, power grid, scan flops | 8 | 58 s |
+| placement | 8 | 7 min 10 s |
+| clock trees, both modes | 8 | 4 min 50 s |
+| global routing, both modes | 8 | 7 min 53 s |
+| detailed routing | 12 | 1 h 24 min 45 s |
+| ECO (third run, commit e45367f) | 8 | 16 min 54 s |
+| marker repair (commit e45367f) | 8 | 31 min 7 s |
+| final database, GDS, picture | 8 | under a minute |
+| views | four sessions side by side | 3 min 56 s |
+| sign-off run | see the run record | 8 min 24 s |
+| own checks | see the run record | 8 min 27 s |
+
+This machine is faster than release 1.1's, so the times are not comparable
+with its table below.
 
 ### Release 1.1
 
@@ -172,9 +215,11 @@ site, an SRAM off the M4 tracks, a narrowed channel and a moved soft
 blockage. Each copy breaks one rule, and the check must pass the unbroken
 block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed`. On a clean checkout of commit 7ace169 with an empty home folder,
-`.ci/run` passed all 16 steps in 2,368 s, run at the lowest CPU priority
-beside a detailed route. The clock-tree
+failed`. On a clean checkout of commit 758ff90 with an empty home folder,
+`.ci/run` passed all 17 steps in 974 s, run at the lowest CPU priority
+beside the ECO. The router-marker classification is shown failing on a
+generated corner-spacing gap on M4 that meets the deck and not the
+technology LEF (`tests/checks/markers_lef_selftest.sh`). The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
 and extracted layout.
 
@@ -218,13 +263,14 @@ always repeat exactly even at the same thread count: placement of the same
 scan database at 8 threads gave 49,780 cells in the release build and
 49,773 in a CI run, and the build of release 1.1 differs in detail from that
 of 1.0 (`runs/10_release_1_1.rst`). The stage times of the release build are
-given under Status, section Release 1.1. A stage reruns only when the content of its inputs
+given under Status, section Release 1.2. A stage reruns only when the content of its inputs
 changes. Keep `build/` as a link to a folder outside the checkout.
 `ECO_ROUNDS` (2 by default) sets the most repair rounds of the ECO that add
 cells and reroute; a round runs only while something is left to repair, and
 one round took about 25 minutes at 8 threads in the rebuild of release 1.0
-(`runs/09_rebuild.rst`) and 58 minutes in the build of release 1.1, whose
-route needed four attempts (`runs/10_release_1_1.rst`).
+(`runs/09_rebuild.rst`), 58 minutes in the build of release 1.1, whose
+route needed four attempts (`runs/10_release_1_1.rst`), and 17 minutes on
+the faster machine of release 1.2 (`runs/11_release_1_2.rst`).
 
 ## Tools
 
