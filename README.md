@@ -23,8 +23,8 @@ Release 1.2 is the signed-off release, declared on commit e45367f. On that
 commit `make signoff` ran every one of its 17 steps to a pass, its sign-off
 run ending `SIGNOFF PASS loupe_awb: 29 passed`, and `signoff run
 signoff/loupe_awb.toml --release` on the same build ended `SIGNOFF PASS loupe_awb: 29 passed`.
-Releases 1.0 (commit 181eb0a) and 1.1 (commit e062c7b) stay as they were
-declared.
+Later commits hold records and documents only. Releases 1.0 (commit
+181eb0a) and 1.1 (commit e062c7b) stay as they were declared.
 
 Release 1.2's build ran from an empty folder on a clean checkout, on a
 machine that held no database of an earlier build: `make route` on commit
