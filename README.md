@@ -76,10 +76,10 @@ adds cells and reroutes only what it changed, a repair of the router's real
 markers, and the hand-off views (`make views`) with a real abstract and a
 max and a min Liberty view per corner; the project's own checks, each shown
 to fail on a broken input, the router-marker classification among them on
-a gap that meets the deck and not the technology LEF; CI (17 steps, 974 s
-on a clean checkout of commit 758ff90 with an empty home folder, at the
-lowest priority beside the ECO; later commits change only flow stages and
-documents that CI does not run); sign-off; releases 1.0, 1.1 and 1.2.
+a gap that meets the deck and not the technology LEF; CI (17 steps, 1,014
+s on a clean checkout of commit f61bd70 with an empty home folder, at the
+lowest priority; the later commit changes only this file); sign-off;
+releases 1.0, 1.1 and 1.2.
 
 Open: no sign-off item. Not done for release 1.2: one uninterrupted run of
 `make signoff` from an empty folder (the stages through detailed routing
@@ -215,9 +215,8 @@ site, an SRAM off the M4 tracks, a narrowed channel and a moved soft
 blockage. Each copy breaks one rule, and the check must pass the unbroken
 block, fail that item alone and exit 1. The four-state run is shown failing on broken
 copies of the RTL and of the placed netlist. CI ends with a line `N passed, N
-failed`. On a clean checkout of commit 758ff90 with an empty home folder,
-`.ci/run` passed all 17 steps in 974 s, run at the lowest CPU priority
-beside the ECO. The router-marker classification is shown failing on a
+failed`. On a clean checkout of commit f61bd70 with an empty home folder,
+`.ci/run` passed all 17 steps in 1,014 s, run at the lowest CPU priority. The router-marker classification is shown failing on a
 generated corner-spacing gap on M4 that meets the deck and not the
 technology LEF (`tests/checks/markers_lef_selftest.sh`). The clock-tree
 stage and the trees' balance check run only in `make signoff`, on the routed
