@@ -63,6 +63,10 @@ READY_10 = 201
 # rough cost of one AXI access in clk cycles, for the watchdog
 ACCESS_CYCLES = 16
 
+# edge, counted from the input transfer, at which a unit's first registers take a pixel (specification,
+# pipeline table)
+STAGE_EDGE = {"u_tile": 5, "u_gain": 23}
+
 
 def matrix_address(k, j):
     return MATRIX + 0x40 * k + 4 * j
@@ -965,7 +969,7 @@ def test_reset_axi(K):
 
 def test_commit(K):
     # DR-7, DR-9: staged writes across a frame start, one commit near a frame start, writes refused while
-    # the swap pixel is held short of the gain unit
+    # the swap pixel is held short of the gain unit, and frame starts that meet a commit still pending
     case = Case("commit", 707, K)
     rng = case.rng
     width, height = 64, 8
@@ -1046,6 +1050,30 @@ def test_commit(K):
     case.read(matrix_address(1, 4))
     case.wait_out()
     case.read(STATUS)
+
+    # A fourth set, committed with the stream held, then frames of one 16-pixel row back to back at full
+    # rate. Each frame start enters u_tile 16 cycles after the one before, while the swap pixel of the first
+    # is still short of u_gain and the commit still pending, so the second and third frame starts meet a
+    # pending commit. Only the first swaps the banks. Every grid word of the fourth set differs from the
+    # word at its address in the bank that was active before, so a second swap changes the pixels that
+    # follow, and the STATUS reads show the bank.
+    short_width, tall = 16, 4 * height
+    assert short_width < STAGE_EDGE["u_gain"] - STAGE_EDGE["u_tile"], "short frames too long"
+    fourth = realistic_settings(case, width, tall, tw_sel=0, th_sel=0)
+    old_bank = case.model.grid[case.model.active_bank]
+    for address, word in fourth.grid.items():
+        if word == old_bank[address]:
+            fourth.grid[address] = word ^ 0x4
+    case.note("short frames")
+    write_staged(case, fourth)
+    commit(case)
+    bank_before = case.read(STATUS) >> 1 & 1
+    for _ in range(3):
+        case.frame(scene_frame(case.scene_rng, short_width, 1))
+    case.frame(scene_frame(case.scene_rng, width, tall))
+    case.release()
+    case.wait_out()
+    assert case.read(STATUS) & 0x3 == (bank_before ^ 1) << 1, "one swap expected"
     return case.finish()
 
 
