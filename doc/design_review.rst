@@ -104,7 +104,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
        stays pending until the gain unit has taken its copy. Writes to staged
        registers, the grid and COMMIT answer SLVERR while it is pending.
      - ``commit``: matrix writes right after the swap under backpressure get
-       SLVERR while STATUS shows the commit pending.
+       SLVERR while STATUS shows the commit pending; frames of one 16-pixel
+       row back to back, whose later frame starts enter the interpolator
+       while the commit is still pending, swap the banks once.
    * - DR-10
      - high
      - 257 accesses after reset (256 grid writes and a commit) leave both

@@ -1,6 +1,19 @@
 Loupe-AWB release notes
 =======================
 
+Since release 1.2
+-----------------
+
+Commit 4946a64 adds a case to the bench's ``commit`` run: frames of one
+16-pixel row back to back, whose later frame starts enter the interpolator
+while the commit is still pending and must not swap the banks again. It
+changes no RTL, constraint or flow input, so the release's build and
+figures stand. On that commit ``signoff run signoff/loupe_awb.toml --only
+lock,design,bench,coverage,mutants`` passed its five checks (bench 14 of
+14 items, 99.9% lines and 98.5% branches, mutants 30 of 30 and 20 of 20 in
+control logic), and ``tests/run_bench_k.sh`` passed all ten runs at K = 2,
+3 and 4.
+
 Release 1.2
 -----------
 

@@ -23,8 +23,13 @@ Release 1.2 is the signed-off release, declared on commit e45367f. On that
 commit `make signoff` ran every one of its 17 steps to a pass, its sign-off
 run ending `SIGNOFF PASS loupe_awb: 29 passed`, and `signoff run
 signoff/loupe_awb.toml --release` on the same build ended `SIGNOFF PASS loupe_awb: 29 passed`.
-Later commits hold records and documents only. Releases 1.0 (commit
-181eb0a) and 1.1 (commit e062c7b) stay as they were declared.
+Later commits hold records and documents, and commit 4946a64 adds a case
+to the bench's `commit` run; none changes the RTL, the constraints or the
+flow, so the release's build and its figures stand. On commit 4946a64
+`signoff run signoff/loupe_awb.toml --only
+lock,design,bench,coverage,mutants` passed all five checks, and
+`tests/run_bench_k.sh` passed all ten runs at K = 2, 3 and 4. Releases 1.0
+(commit 181eb0a) and 1.1 (commit e062c7b) stay as they were declared.
 
 Release 1.2's build ran from an empty folder on a clean checkout, on a
 machine that held no database of an earlier build: `make route` on commit
@@ -44,9 +49,9 @@ routing at 12, ECO, marker repair, final stages and views at 8.
 | --- | --- | --- | --- |
 | Throughput | at least 850 Mpix/s | 850.0 Mpix/s | bench `workload`, sign-off run, e45367f |
 | Latency | at most 32 cycles | 31 cycles | bench `workload`, sign-off run, e45367f |
-| Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh` |
-| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, e45367f, in CI |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, e45367f |
+| Output bit-exact with the model | every pixel | all ten runs pass at K = 2; K = 3 and 4 pass in CI | sign-off `bench`, `tests/run_bench_k.sh`, 4946a64 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.5% branches | sign-off `coverage`, 4946a64, in CI |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, 4946a64 |
 | Placed cells | about 50,000 | 53,357 after routing (48,868 synthesized) | sign-off `size`, e45367f |
 | Die area | at most 21,246 um2 | 21,245.8 um2 | sign-off `goals`, e45367f |
 | Setup at 850 MHz, SS, 5% OCV | no negative slack | +6.8 ps, extracted, every mode met | sign-off `slack`, e45367f |
