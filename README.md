@@ -81,8 +81,8 @@ adds cells and reroutes only what it changed, a repair of the router's real
 markers, and the hand-off views (`make views`) with a real abstract and a
 max and a min Liberty view per corner; the project's own checks, each shown
 to fail on a broken input, the router-marker classification among them on
-a gap that meets the deck and not the technology LEF; CI (17 steps, 1,014
-s on a clean checkout of commit f61bd70 with an empty home folder, at the
+a gap that meets the deck and not the technology LEF; CI (17 steps, 836 s
+on a clean checkout of commit c6e57f3 with an empty home folder, at the
 lowest priority; the later commit changes only this file); sign-off;
 releases 1.0, 1.1 and 1.2.
 
